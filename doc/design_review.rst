@@ -1,0 +1,209 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst   Review findings on the plan and their coverage
+   ---------------------------------------------------------------------------
+
+==========================
+Shikoku-IDU design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it step by step and recomputing its budgets.
+The first review found R1 to R14, and a second review of the corrected plan
+found S1 to S4. The specification carries every fix. The findings, their
+fixes and the bench runs or project checks that cover them are listed in the
+table below, with the run names of the specification, section 16. Later work
+that changes the architecture is reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Shown failing
+   * - R1
+     - Pair k maps buffer B1 to a new region at the end of REN2 while
+       pair k+1 reads the map in REN1 in the same cycle and gets the old
+       region. A consumer of B1 issues before its producer. A loop that
+       rewrites one buffer marks the old region dead twice and the new
+       one never, so about 190 such pairs use up every free region and
+       rename hangs.
+     - Serious
+     - REN1 forwards from the destinations of the pair in REN2 and of the
+       older operation of its own pair, and the youngest match wins. The
+       next two free regions are picked one cycle early.
+     - chain (back-to-back dependent pairs), pressure (200-pair loop,
+       free count back to 192)
+     - not yet run
+   * - R2
+     - With the reorder buffer empty at head h, REN2 writes row h on the
+       edge at which the read-ahead samples it. The new entry is judged
+       on the old row, retires at once and underflows the reader counts of
+       stale sources.
+     - Serious
+     - A head register is valid only if its read was issued after the
+       row's write, and a write into the head pair is forwarded from
+       REN2. The instruction buffer's read pointer follows the same rule.
+     - latency, workload (both buffers wrap), reader-count assertion in
+       every run
+     - not yet run
+   * - R3
+     - In the pair {load into B1, compound instruction whose first row
+       reads B1} the sequence streamed while the older load waited, so
+       the consumer was renamed before the load.
+     - Serious
+     - Operations leave the decoders in program order. The older simple
+       instruction goes alone in lane 0 during the sequence-table read.
+     - compound
+     - not yet run
+   * - R4
+     - Counting every source slot lets 128 operations hold 384 reads of
+       one region. At 256 reads the 8-bit count wraps to 0 and the region
+       is freed while it is still read.
+     - Serious
+     - Each distinct source region of an operation is counted once, so a
+       count never exceeds 128.
+     - pressure (128 operations naming one region in all three sources
+       behind a slow one)
+     - not yet run
+   * - R5
+     - With 8 credits an engine issues at most 8/(L+3) operations per
+       cycle, so the 1,000-operation stream misses 520 cycles for engine
+       latencies above 13.
+     - Serious
+     - 16 credits. The interface states the 29-cycle engine latency bound
+       under which the stream figure holds.
+     - workload (engine latencies at 29 cycles)
+     - not yet run
+   * - R6
+     - A region freed from its reset mapping is still ready and retired.
+       As a store's tag it is freed again while the store is in flight,
+       and as a destination it lets consumers issue before the producer.
+     - Serious
+     - Allocation clears ready, retired and dead (a tag is set dead) and
+       wins over a free of the same region in that cycle.
+     - random1, random2
+     - not yet run
+   * - R7
+     - Engines that run on through a core reset deliver completions for
+       operations issued before it. Credits rise above 16 and ready bits
+       of reallocated regions are set.
+     - Serious
+     - ``core_rst_n`` is the reset of the whole core and also resets the
+       engines, the load DMA and the scratchpad.
+     - core_reset
+     - not yet run
+   * - R8
+     - With the core-side acknowledge level reset by ``core_rst_n``, a
+       core reset in mid-handshake dropped ``reg_ack`` while ``reg_req``
+       was high, and the access could be performed twice.
+     - Serious
+     - The core-side handshake flops are reset by ``reg_rst_n``
+       synchronized into ``core_clk``. An access waits for the core reset
+       to end, and ``reg_rdata`` is held in ``reg_clk`` flops.
+     - core_reset, reg_reset
+     - not yet run
+   * - R9
+     - A core reset dropped fill-bus beats from a load DMA that was not
+       in reset.
+     - Serious
+     - The load DMA is reset by ``core_rst_n`` with the unit. The fill
+       data stages have no reset, and ``reg_rst_n`` does not touch the
+       fill bus.
+     - fill, reg_reset
+     - not yet run
+   * - R10
+     - The timing budget left out the macros' assumed clock latency, and
+       the plan counted 16 macro clock pins where the register files'
+       separate read and write clocks make 30.
+     - Minor
+     - The budget subtracts the early macro clock. The clock plan and the
+       skew and insertion check cover all 30 pins.
+     - Skew and insertion check (lists all 30 macro clock pins)
+     - not yet run
+   * - R11
+     - The fill bus ran over the reorder-buffer macros, which block M1 to
+       M4, leaving M6 alone for 289 wires across them.
+     - Minor
+     - The reorder-buffer macros sit beside rename, north of the fill-bus
+       rows.
+     - Floorplan check (no macro under the fill-bus rows)
+     - not yet run
+   * - R12
+     - The queue size rule was linear, but the age matrix grows with the
+       square of the entry count, so 32 entries give about 69,000 cells
+       and 11,800 flops.
+     - Minor
+     - The size estimate models the square. Area, clock sinks and hold
+       budget follow the chosen ``QUEUE_ENTRIES``.
+     - First synthesis run record (cells per unit)
+     - not yet run
+   * - R13
+     - Synchronized resets act late, so ``cmd_ready`` and ``reg_ack``
+       could stay high for some cycles after a reset pin falls, with no
+       stated bound.
+     - Minor
+     - The specification states that a reset acts within 4 cycles of its
+       clock (2 synchronizer flops and 1 distribution stage).
+     - core_reset, reg_reset
+     - not yet run
+   * - R14
+     - The requirement's "issues" could mean selection or the port, which
+       differ by two cycles.
+     - Minor
+     - Issue means selection in the cycle after the completion is
+       registered. The port shows the operation 3 cycles after the
+       completion port.
+     - chain
+     - not yet run
+   * - S1
+     - Two writes to one buffer in one pair leaked a region. The older
+       operation's allocation cleared the dead flag that the younger
+       operation's rename set in the same cycle, so the region was never
+       freed and rename hung after about 191 such pairs.
+     - Serious
+     - The dead mark overrides the clear from the allocation.
+     - pressure (over 200 pairs writing one buffer twice)
+     - not yet run
+   * - S2
+     - A load could overtake an earlier store to the same memory address,
+       because only scratchpad buffers are tracked.
+     - Serious
+     - Memory order is specified as free unless linked by a buffer (the
+       earlier operation names a destination buffer and the later one
+       names it as a source). Stores may name a destination.
+     - memorder
+     - not yet run
+   * - S3
+     - A region waiting in the allocation register still met the free
+       condition, was returned to the free vector and could be allocated
+       twice.
+     - Serious
+     - A picked region's free bit is cleared on pick, and the dead flag
+       is cleared when a region enters the free vector.
+     - random1, random2, pressure
+     - not yet run
+   * - S4
+     - A core reset alone corrupted a register access in progress,
+       because the window row and low word and the read data were reset
+       by ``core_rst_n``.
+     - Serious
+     - Those registers and a core-side read-data holding register are
+       reset by ``reg_rst_n`` synchronized into ``core_clk``.
+     - core_reset
+     - not yet run
+
+2 Showing that each run detects its fault
+=========================================
+
+A passing run shows only that the fix works, not that the run would catch the
+fault. The run of each serious finding is therefore to be shown failing once,
+on a scratch copy of the design with that fix disabled, and the result is
+entered in the last column. No such run has been made yet.
