@@ -1,0 +1,437 @@
+// ----------------------------------------------------------------------------
+// idu_queue.sv   Engine queue with wakeup, age select and issue
+// ----------------------------------------------------------------------------
+
+module idu_queue #(
+  parameter int ENGINE        = 0,
+  parameter int QUEUE_ENTRIES = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_enable,
+  input  logic [1:0]                 dsp_valid,
+  input  logic [1:0][1:0]            dsp_engine,
+  input  idu_pkg::payload_t [1:0]    dsp_payload,
+  input  logic [1:0][2:0][7:0]       dsp_src_region,
+  input  logic [1:0][2:0]            dsp_src_ready,
+  input  logic [3:0]                 cmp_valid,
+  input  logic [3:0][7:0]            cmp_region,
+  output logic                       space_ok,
+  output logic                       empty,
+  output logic                       iss_valid,
+  output logic [69:0]                iss_op
+);
+
+  import idu_pkg::*;
+
+  localparam int BANK_ENTRIES = QUEUE_ENTRIES / 2;
+  localparam int ROW_BITS     = 5;
+  localparam int SPACE_NEEDED = 4;
+
+  if ((QUEUE_ENTRIES % 2 != 0) || (QUEUE_ENTRIES < 12) || (QUEUE_ENTRIES > 32)) begin : g_size_check
+    $error("QUEUE_ENTRIES must be even and within 12 to 32");
+  end
+
+  // ==========================================================================
+  // Completion registers
+  // ==========================================================================
+
+  // Each queue keeps its own copy beside its tags. The keep attribute sits on
+  // the flops as well as the nets, because synthesis merges identical flops
+  // unless both carry it.
+  (* keep *) logic [NUM_ENGINES-1:0]                   completion_valid;
+  (* keep *) logic [NUM_ENGINES-1:0][REGION_BITS-1:0]  completion_region;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      completion_valid <= '0;
+    end else begin
+      completion_valid <= cmp_valid;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    completion_region <= cmp_region;
+  end
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+
+  logic [QUEUE_ENTRIES-1:0]                        entry_valid;
+  logic [QUEUE_ENTRIES-1:0][2:0][REGION_BITS-1:0]  entry_source;
+  logic [QUEUE_ENTRIES-1:0][2:0]                   entry_ready;
+  logic [QUEUE_ENTRIES-1:0]                        entry_write;
+  logic [QUEUE_ENTRIES-1:0]                        entry_write_first;
+  logic [QUEUE_ENTRIES-1:0][2:0]                   entry_wake;
+  logic [QUEUE_ENTRIES-1:0]                        entry_request;
+  logic [QUEUE_ENTRIES-1:0]                        entry_grant;
+
+  // ==========================================================================
+  // Dispatch lanes and bank choice
+  // ==========================================================================
+
+  logic [1:0]                    lane_take;
+  logic                          both_lanes;
+  logic                          prefer_odd;
+  logic [1:0]                    lane_bank;
+  logic [1:0]                    bank_write;
+  logic [1:0]                    bank_lane;
+  logic [1:0][BANK_ENTRIES-1:0]  bank_level;
+
+  assign lane_take[0] = dsp_valid[0] & (dsp_engine[0] == ENGINE_BITS'(ENGINE));
+  assign lane_take[1] = dsp_valid[1] & (dsp_engine[1] == ENGINE_BITS'(ENGINE));
+  assign both_lanes   = &lane_take;
+
+  // Bank choice
+  // Two operations of one pair go one per bank, and a single operation goes
+  // to the bank with more free entries.
+  assign prefer_odd   = |(bank_level[1] & ~bank_level[0]);
+  assign lane_bank[0] = both_lanes ? 1'b0 : prefer_odd;
+  assign lane_bank[1] = both_lanes ? 1'b1 : prefer_odd;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_route
+    assign bank_write[b] = (lane_take[0] & (lane_bank[0] == 1'(b))) | (lane_take[1] & (lane_bank[1] == 1'(b)));
+    assign bank_lane[b]  = ~(lane_take[0] & (lane_bank[0] == 1'(b)));
+  end
+
+  // ==========================================================================
+  // Dispatch write, one entry per bank
+  // ==========================================================================
+
+  logic [1:0][BANK_ENTRIES-1:0]      bank_slot;
+  logic [1:0][ROW_BITS-1:0]          bank_write_row;
+  logic [1:0][2:0][REGION_BITS-1:0]  bank_source;
+  logic [1:0][2:0]                   bank_source_ready;
+  logic [1:0]                        bank_clk;
+  payload_t [1:0]                    bank_payload;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_write
+
+    logic [BANK_ENTRIES-1:0]      free_entry;
+    logic [BANK_ENTRIES-1:0]      slot;
+    logic [ROW_BITS-1:0]          write_row;
+    payload_t                     lane_payload;
+    logic [2:0][REGION_BITS-1:0]  lane_source;
+    logic [2:0]                   lane_ready;
+
+    for (genvar k = 0; k < BANK_ENTRIES; k++) begin : g_free
+      assign free_entry[k] = ~entry_valid[2 * k + b];
+    end
+
+    // First free entry
+    always_comb begin
+      logic found;
+      found = 1'b0;
+      slot  = '0;
+      for (int k = 0; k < BANK_ENTRIES; k++) begin
+        if (!found && free_entry[k]) begin
+          slot[k] = 1'b1;
+          found   = 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      write_row = '0;
+      for (int k = 0; k < BANK_ENTRIES; k++) begin
+        write_row = write_row | ({ROW_BITS{slot[k]}} & ROW_BITS'(k));
+      end
+    end
+
+    assign bank_slot[b]      = slot;
+    assign bank_write_row[b] = write_row;
+
+    // Sources of the chosen lane
+    // Unused sources are stored as region 0 and ready, so the issue word
+    // carries zeros there. A registered completion of this cycle also
+    // readies a source, in case the ready vector has not seen it.
+    assign lane_payload = bank_lane[b] ? dsp_payload[1]    : dsp_payload[0];
+    assign lane_source  = bank_lane[b] ? dsp_src_region[1] : dsp_src_region[0];
+    assign lane_ready   = bank_lane[b] ? dsp_src_ready[1]  : dsp_src_ready[0];
+
+    assign bank_payload[b] = lane_payload;
+
+    for (genvar s = 0; s < 3; s++) begin : g_source
+      logic                   used;
+      logic [NUM_ENGINES-1:0] hit;
+
+      assign used = lane_payload.src_count > 2'(s);
+
+      for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_hit
+        assign hit[e] = completion_valid[e] & (lane_source[s] == completion_region[e]);
+      end
+
+      assign bank_source[b][s]       = used ? lane_source[s] : '0;
+      assign bank_source_ready[b][s] = lane_ready[s] | ~used | (|hit);
+    end
+
+    for (genvar k = 0; k < BANK_ENTRIES; k++) begin : g_entry_write
+      assign entry_write[2 * k + b]       = bank_write[b] & bank_slot[b][k];
+      assign entry_write_first[2 * k + b] = ~bank_lane[b];
+    end
+
+    // Source tags, clocked only when their bank is written
+    idu_clock_gate u_source_gate (
+      .clk         (clk),
+      .enable      (bank_write[b]),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk[b])
+    );
+
+    for (genvar k = 0; k < BANK_ENTRIES; k++) begin : g_source_tag
+      logic [2:0][REGION_BITS-1:0] tag;
+
+      always_ff @(posedge bank_clk[b]) begin
+        if (slot[k]) begin
+          tag <= bank_source[b];
+        end
+      end
+
+      assign entry_source[2 * k + b] = tag;
+    end
+
+  end
+
+  // ==========================================================================
+  // Wakeup and ready
+  // ==========================================================================
+
+  logic credit_available;
+
+  for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_wake
+
+    for (genvar s = 0; s < 3; s++) begin : g_source
+      logic [NUM_ENGINES-1:0] hit;
+
+      for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_hit
+        assign hit[e] = completion_valid[e] & (entry_source[i][s] == completion_region[e]);
+      end
+
+      assign entry_wake[i][s] = |hit;
+    end
+
+    // Ready bits
+    // Ready bits of invalid entries are never read, so they need no reset.
+    always_ff @(posedge clk) begin
+      if (entry_write[i]) begin
+        entry_ready[i] <= bank_source_ready[i % 2];
+      end else begin
+        entry_ready[i] <= entry_ready[i] | entry_wake[i];
+      end
+    end
+
+    // Request
+    // The stored ready bits and the credit come from flops, so only the
+    // wake terms of this cycle are late.
+    assign entry_request[i] = entry_valid[i] & credit_available & (&(entry_ready[i] | entry_wake[i]));
+
+  end
+
+  // ==========================================================================
+  // Age select and credits
+  // ==========================================================================
+
+  logic select_any;
+
+  idu_age_matrix #(
+    .ENTRIES (QUEUE_ENTRIES)
+  ) u_age (
+    .clk         (clk),
+    .rst         (rst),
+    .write       (entry_write),
+    .write_first (entry_write_first),
+    .request     (entry_request),
+    .grant       (entry_grant)
+  );
+
+  assign select_any = |entry_request;
+
+  idu_credit #(
+    .CREDITS (ENGINE_CREDITS)
+  ) u_credit (
+    .clk       (clk),
+    .rst       (rst),
+    .take      (select_any),
+    .give      (completion_valid[ENGINE]),
+    .available (credit_available)
+  );
+
+  // ==========================================================================
+  // Entry valid and free space
+  // ==========================================================================
+
+  logic [1:0]                    bank_grant;
+  logic [1:0]                    bank_request;
+  logic [1:0][ROW_BITS-1:0]      bank_read_row;
+  logic [1:0][BANK_ENTRIES-1:0]  bank_level_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= entry_write | (entry_valid & ~entry_grant);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_space
+    logic [BANK_ENTRIES-1:0] grant_in_bank;
+    logic [BANK_ENTRIES-1:0] request_in_bank;
+    logic [ROW_BITS-1:0]     read_row;
+    logic [BANK_ENTRIES-1:0] level;
+    logic [BANK_ENTRIES-1:0] level_next;
+    logic                    take_entry;
+    logic                    give_entry;
+
+    for (genvar k = 0; k < BANK_ENTRIES; k++) begin : g_member
+      assign grant_in_bank[k]   = entry_grant[2 * k + b];
+      assign request_in_bank[k] = entry_request[2 * k + b];
+    end
+
+    assign bank_grant[b]   = |grant_in_bank;
+    assign bank_request[b] = |request_in_bank;
+
+    // Read row of the granted entry
+    // The read enable uses any request of the bank, which comes earlier than
+    // the grant. A bank without the grant then reads a row that is not used.
+    always_comb begin
+      read_row = '0;
+      for (int k = 0; k < BANK_ENTRIES; k++) begin
+        read_row = read_row | ({ROW_BITS{grant_in_bank[k]}} & ROW_BITS'(k));
+      end
+    end
+
+    assign bank_read_row[b] = read_row;
+
+    // Free level, a thermometer code
+    // Bit k is set while the bank has more than k free entries. The late
+    // grant then only steers a shift by one place, with no carry chain.
+    assign take_entry = bank_write[b] & ~bank_grant[b];
+    assign give_entry = bank_grant[b] & ~bank_write[b];
+    assign level_next = take_entry ? (level >> 1) : give_entry ? {level[BANK_ENTRIES-2:0], 1'b1} : level;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        level <= '1;
+      end else begin
+        level <= level_next;
+      end
+    end
+
+    assign bank_level[b]      = level;
+    assign bank_level_next[b] = level_next;
+  end
+
+  // Space after this edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      space_ok <= 1'b1;
+    end else begin
+      space_ok <= bank_level_next[0][SPACE_NEEDED-1] & bank_level_next[1][SPACE_NEEDED-1];
+    end
+  end
+
+  // ==========================================================================
+  // Payload macros
+  // ==========================================================================
+
+  logic [1:0][PAYLOAD_BITS-1:0]  bank_read_data;
+
+  for (genvar b = 0; b < 2; b++) begin : g_payload
+    idu_regfile_32x46 u_payload (
+      .clk           (clk),
+      .write_enable  (bank_write[b]),
+      .write_address (bank_write_row[b]),
+      .write_data    (bank_payload[b]),
+      .read_enable   (bank_request[b]),
+      .read_address  (bank_read_row[b]),
+      .read_data     (bank_read_data[b])
+    );
+  end
+
+  // ==========================================================================
+  // Payload read stage
+  // ==========================================================================
+
+  logic                          read_valid;
+  logic [QUEUE_ENTRIES-1:0]      read_select;
+  logic                          read_bank;
+  logic [2:0][REGION_BITS-1:0]   read_source;
+  logic [PAYLOAD_BITS-1:0]       read_payload;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= select_any;
+    end
+  end
+
+  // The selected entry is free from this edge on but is not rewritten
+  // before the next edge, so its tags are still in place for the read stage.
+  always_ff @(posedge clk) begin
+    read_select <= entry_grant;
+  end
+
+  always_comb begin
+    read_bank   = 1'b0;
+    read_source = '0;
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      read_bank   = read_bank | (read_select[i] & (i % 2 == 1));
+      read_source = read_source | ({3 * REGION_BITS{read_select[i]}} & entry_source[i]);
+    end
+  end
+
+  assign read_payload = read_bank ? bank_read_data[1] : bank_read_data[0];
+
+  // ==========================================================================
+  // Issue register
+  // ==========================================================================
+
+  logic issue_clk;
+
+  idu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    iss_op <= {read_source[2], read_source[1], read_source[0], read_payload};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iss_valid <= 1'b0;
+    end else begin
+      iss_valid <= read_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Empty
+  // ==========================================================================
+
+  assign empty = ~|entry_valid & ~read_valid & ~iss_valid;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((entry_write & entry_valid) == '0)
+        else $error("queue %0d wrote valid entries %b", ENGINE, entry_write & entry_valid);
+      assert ((entry_grant & (entry_grant - 1'b1)) == '0)
+        else $error("queue %0d selected more than one entry: %b", ENGINE, entry_grant);
+      assert (!bank_write[0] || (bank_slot[0] != '0))
+        else $error("queue %0d wrote a full even bank", ENGINE);
+      assert (!bank_write[1] || (bank_slot[1] != '0))
+        else $error("queue %0d wrote a full odd bank", ENGINE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,211 @@
+// ----------------------------------------------------------------------------
+// idu_rob.sv   Reorder buffer with in-order retirement
+// ----------------------------------------------------------------------------
+
+module idu_rob (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 test_enable,
+  input  logic                 write_valid,
+  input  logic [1:0]           write_present,
+  input  logic [1:0][7:0]      write_destination,
+  input  logic [1:0][2:0][7:0] write_source,
+  input  logic [1:0][2:0]      write_mask,
+  input  logic [255:0]         ready,
+  output logic [6:0]           occupied,
+  output logic                 empty,
+  output logic [1:0]           retire_valid,
+  output logic [1:0][7:0]      retire_destination,
+  output logic [1:0][2:0][7:0] retire_source,
+  output logic [1:0][2:0]      retire_mask
+);
+
+  // Each row holds one renamed pair, with lane 0 in the even macro and lane 1
+  // in the odd macro. A pair of one operation leaves its odd entry absent.
+
+  // Entry word
+  localparam int PRESENT_BIT = 0;
+  localparam int DEST_LOW    = 1;
+  localparam int SOURCE_LOW  = 9;
+  localparam int MASK_LOW    = 33;
+
+  logic [5:0] head_row;
+  logic [5:0] tail_row;
+
+  // Head pair
+  logic                 head_valid;
+  logic [1:0]           head_done;
+  logic [1:0]           head_present;
+  logic [1:0][7:0]      head_destination;
+  logic [1:0][2:0][7:0] head_source;
+  logic [1:0][2:0]      head_mask;
+
+  // Row read one ahead of the head
+  logic       ahead_ok;
+  logic [5:0] ahead_row;
+  logic [1:0][63:0] ahead_data;
+
+  // Write words
+  logic [1:0][63:0] write_data;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_write
+    assign write_data[lane] = {28'd0,
+                               write_mask[lane],
+                               write_source[lane],
+                               write_destination[lane],
+                               write_present[lane]};
+  end
+
+  // Retire decision
+  logic retire_first;
+  logic retire_second;
+  logic first_clear;
+  logic advance;
+
+  assign retire_first  = head_valid & head_present[0] & ~head_done[0] & ready[head_destination[0]];
+  assign first_clear   = ~head_present[0] | head_done[0] | retire_first;
+  assign retire_second = head_valid & first_clear & head_present[1] & ~head_done[1] & ready[head_destination[1]];
+  assign advance       = head_valid & first_clear & (~head_present[1] | head_done[1] | retire_second);
+
+  // Head load
+  // The macro returns the old row when a row is read and written on one edge,
+  // so a row read counts only if it was written at an earlier edge. A row
+  // written while it becomes the head is taken from the write port instead.
+  logic [6:0] remaining;
+  logic       ahead_is_head;
+  logic       ahead_is_next;
+  logic       ahead_match;
+  logic       load_forward;
+  logic       load_ahead;
+  logic       head_load;
+
+  assign remaining     = occupied - 7'(advance);
+  assign ahead_is_head = (ahead_row == head_row);
+  assign ahead_is_next = (ahead_row == head_row + 6'd1);
+  assign ahead_match   = ahead_ok & (advance ? ahead_is_next : ahead_is_head);
+  assign load_forward  = (remaining == 7'd0) & write_valid;
+  assign load_ahead    = (remaining != 7'd0) & (advance | ~head_valid) & ahead_match;
+  assign head_load     = load_forward | load_ahead;
+
+  // Read-ahead address
+  logic [5:0] read_row;
+  logic [5:0] read_distance;
+
+  assign read_distance = head_valid ? (advance ? 6'd2 : 6'd1) : 6'd0;
+  assign read_row      = head_row + read_distance;
+
+  // Macros, even and odd entries
+  for (genvar lane = 0; lane < 2; lane++) begin : g_bank
+    idu_regfile_64x64 u_bank (
+      .clk           (clk),
+      .write_enable  (write_valid),
+      .write_address (tail_row),
+      .write_data    (write_data[lane]),
+      .read_enable   (1'b1),
+      .read_address  (read_row),
+      .read_data     (ahead_data[lane])
+    );
+  end
+
+  // Pointers and occupancy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_row   <= '0;
+      tail_row   <= '0;
+      occupied   <= '0;
+      ahead_ok   <= 1'b0;
+      ahead_row  <= '0;
+      head_valid <= 1'b0;
+      head_done  <= '0;
+    end else begin
+      head_row  <= head_row + 6'(advance);
+      tail_row  <= tail_row + 6'(write_valid);
+      occupied  <= occupied + 7'(write_valid) - 7'(advance);
+      ahead_row <= read_row;
+      ahead_ok  <= (7'(read_distance) < occupied);
+      if (advance || !head_valid) begin
+        head_valid <= head_load;
+        head_done  <= '0;
+      end else begin
+        head_done  <= head_done | {retire_second, retire_first};
+      end
+    end
+  end
+
+  // Head data, gated by its load
+  logic head_clk;
+
+  idu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_head
+    always_ff @(posedge head_clk) begin
+      if (load_forward) begin
+        head_present[lane]     <= write_present[lane];
+        head_destination[lane] <= write_destination[lane];
+        head_source[lane]      <= write_source[lane];
+        head_mask[lane]        <= write_mask[lane];
+      end else begin
+        head_present[lane]     <= ahead_data[lane][PRESENT_BIT];
+        head_destination[lane] <= ahead_data[lane][DEST_LOW +: 8];
+        head_source[lane]      <= ahead_data[lane][SOURCE_LOW +: 24];
+        head_mask[lane]        <= ahead_data[lane][MASK_LOW +: 3];
+      end
+    end
+  end
+
+  // Retire events, applied to the region state one cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_valid <= '0;
+    end else begin
+      retire_valid <= {retire_second, retire_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_destination <= head_destination;
+    retire_source      <= head_source;
+    retire_mask        <= head_mask;
+  end
+
+  assign empty = (occupied == 7'd0);
+
+`ifndef SYNTHESIS
+  // Written entries
+  logic [127:0] written;
+  logic [7:0]   written_destination [128];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= '0;
+    end else begin
+      if (write_valid && write_present[0]) begin
+        written[{tail_row, 1'b0}]             <= 1'b1;
+        written_destination[{tail_row, 1'b0}] <= write_destination[0];
+      end
+      if (write_valid && write_present[1]) begin
+        written[{tail_row, 1'b1}]             <= 1'b1;
+        written_destination[{tail_row, 1'b1}] <= write_destination[1];
+      end
+      if (retire_first) begin
+        written[{head_row, 1'b0}] <= 1'b0;
+        assert (written[{head_row, 1'b0}] && written_destination[{head_row, 1'b0}] == head_destination[0])
+          else $error("reorder entry %0d retired without its write", {head_row, 1'b0});
+      end
+      if (retire_second) begin
+        written[{head_row, 1'b1}] <= 1'b0;
+        assert (written[{head_row, 1'b1}] && written_destination[{head_row, 1'b1}] == head_destination[1])
+          else $error("reorder entry %0d retired without its write", {head_row, 1'b1});
+      end
+      assert (!(write_valid && occupied == 7'd64))
+        else $error("reorder buffer written while full");
+    end
+  end
+`endif
+
+endmodule
