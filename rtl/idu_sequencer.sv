@@ -110,55 +110,58 @@ module idu_sequencer
   for (genvar load = 0; load < 2; load++) begin : g_next
     logic take;
     logic read;
+    control_t step;
 
     always_comb begin
       take               = pair_ready && (load == 1);
       read               = step_ready && (!rows_waiting || (load == 1));
-      control_next[load] = control;
+      step               = control;
 
       // Rows on the macro outputs
       if (read) begin
-        control_next[load].rows_ready   = {two_rows, 1'b1};
-        control_next[load].ready_parity = control.row_parity;
+        step.rows_ready   = {two_rows, 1'b1};
+        step.ready_parity = control.row_parity;
       end else if (load == 1) begin
-        control_next[load].rows_ready   = 2'b00;
+        step.rows_ready   = 2'b00;
       end
 
       // Row pointer steps
       if (read) begin
-        control_next[load].rows_left = control.rows_left - (two_rows ? 9'd2 : 9'd1);
-        control_next[load].even_word = control.even_word + 1'b1;
-        control_next[load].odd_word  = control.odd_word + 1'b1;
+        step.rows_left = control.rows_left - (two_rows ? 9'd2 : 9'd1);
+        step.even_word = control.even_word + 1'b1;
+        step.odd_word  = control.odd_word + 1'b1;
       end
 
       // Phase, and the row pointer of each compound as it starts
       if (take && older_compound) begin
-        control_next[load].phase      = PHASE_EXPAND_OLDER;
-        control_next[load].rows_left  = older_count;
-        control_next[load].row_parity = older_start[0];
-        control_next[load].even_word  = older_even_word;
-        control_next[load].odd_word   = older_start[8:1];
+        step.phase      = PHASE_EXPAND_OLDER;
+        step.rows_left  = older_count;
+        step.row_parity = older_start[0];
+        step.even_word  = older_even_word;
+        step.odd_word   = older_start[8:1];
       end else if (take && younger_compound) begin
-        control_next[load].phase      = PHASE_EXPAND_YOUNGER;
-        control_next[load].rows_left  = younger_count;
-        control_next[load].row_parity = younger_start[0];
-        control_next[load].even_word  = younger_even_word;
-        control_next[load].odd_word   = younger_start[8:1];
+        step.phase      = PHASE_EXPAND_YOUNGER;
+        step.rows_left  = younger_count;
+        step.row_parity = younger_start[0];
+        step.even_word  = younger_even_word;
+        step.odd_word   = younger_start[8:1];
       end else if ((control.phase == PHASE_YOUNGER_SIMPLE) && !rows_waiting && (load == 1)) begin
-        control_next[load].phase      = PHASE_IDLE;
+        step.phase      = PHASE_IDLE;
       end else if (read && last_step && (control.phase == PHASE_EXPAND_YOUNGER)) begin
-        control_next[load].phase      = PHASE_IDLE;
+        step.phase      = PHASE_IDLE;
       end else if (read && last_step && saved_compound) begin
-        control_next[load].phase      = PHASE_EXPAND_YOUNGER;
-        control_next[load].rows_left  = saved_operation[17:9];
-        control_next[load].row_parity = saved_operation[0];
-        control_next[load].even_word  = saved_even_word;
-        control_next[load].odd_word   = saved_operation[8:1];
+        step.phase      = PHASE_EXPAND_YOUNGER;
+        step.rows_left  = saved_operation[17:9];
+        step.row_parity = saved_operation[0];
+        step.even_word  = saved_even_word;
+        step.odd_word   = saved_operation[8:1];
       end else if (read && last_step && saved_simple) begin
-        control_next[load].phase      = PHASE_YOUNGER_SIMPLE;
+        step.phase      = PHASE_YOUNGER_SIMPLE;
       end else if (read && last_step) begin
-        control_next[load].phase      = PHASE_IDLE;
+        step.phase      = PHASE_IDLE;
       end
+
+      control_next[load] = step;
     end
   end
 

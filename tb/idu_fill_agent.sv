@@ -18,8 +18,11 @@ module idu_fill_agent (
   logic         sent_valid [4];
   logic [287:0] sent_data  [4];
 
-  // Core reset pin: sampled edges since it was last low
+  // Core reset pin: sampled edges since it was last low, and whether the
+  // first reset has acted
   longint since_reset;
+  int     low_edges;
+  bit     started;
 
   longint beats_sent;
   longint beats_received;
@@ -29,6 +32,8 @@ module idu_fill_agent (
     fill_in_valid  = 1'b0;
     fill_in_data   = '0;
     since_reset    = 0;
+    low_edges      = 0;
+    started        = 0;
     beats_sent     = 0;
     beats_received = 0;
     beats_dropped  = 0;
@@ -62,11 +67,18 @@ module idu_fill_agent (
 
     if (!core_rst_n) begin
       since_reset = 0;
+      low_edges++;
+      if (low_edges >= 5) begin
+        started = 1;
+      end
     end else begin
       since_reset++;
+      low_edges = 0;
     end
 
-    if (fill_out_valid) begin
+    if (!started) begin
+      // Nothing is judged before the first reset has acted
+    end else if (fill_out_valid) begin
       if (cycle < 2 || !sent_valid[then] || fill_out_data != sent_data[then]) begin
         bench_fail($sformatf("cycle %0d: fill beat on the east port that left the west port two cycles before does not match",
                              cycle));
