@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# cts.tcl   Clock trees, macro clock taps, timing repair
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/post_place.tcl
+
+set input_db  [stage_file CTS_INPUT  $build_dir/3_place.odb]
+set output_db [stage_file CTS_OUTPUT $build_dir/4_cts.odb]
+
+read_corner_views
+read_db $input_db
+read_constraints
+set_layer_parasitics
+apply_dont_use
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+  -clock ${min_clock_routing_layer}-${max_routing_layer}
+
+# The platform's clock wire estimate is 51 ohm/um; trunks run on M5 at 19
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# The tree builder puts macros on a tree of their own, which lands their
+# pins far from the flops' arrival. Their clock pins are taken off the
+# clock net here and tapped from the register tree once it is built.
+set macro_clock_nets {}
+foreach inst [block_macros] {
+  foreach iterm [macro_clock_iterms $inst] {
+    lappend macro_clock_nets $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+utl::info FLW 100 "[expr {[llength $macro_clock_nets] / 3}] macro clock pins taken off their nets"
+
+# Synthesis maps every clock gate to the smallest RVT gate
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $cts_clock_gate]
+  }
+}
+
+clock_tree_synthesis \
+  -root_buf                    $cts_root_buffer \
+  -buf_list                    $cts_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size        $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -balance_levels \
+  -repair_clock_nets
+utl::info FLW 101 "clock tree synthesis took [expr {[clock seconds] - $stage_start}] s"
+
+foreach clock {core_clk reg_clk} {
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set pin_y [expr {[$pin_box yMin] / double([$block getDbUnitsPerMicron]) - 3.0}]
+  insert_buffer -net $clock -buffer_cell $port_clock_buffer -location [list $pin_x $pin_y] \
+    -buffer_name clock_port_$clock -net_name clock_port_$clock
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Macro clock taps
+# ============================================================================
+
+# Each macro gets its own buffer beside its clock pins, fed from the tree
+# net whose arrival lands the pins early by the macro's assumed latency.
+# The first choice uses an estimate of the buffer and wire delay; later
+# rounds correct it by the arrival measured on the pins.
+set tap_start [clock seconds]
+set tree_nets [ungated_tree_nets core_clk]
+set flop_mean [mean_arrival [register_clock_pins core_clk] ss]
+utl::info FLW 102 [format "%d ungated tree nets, mean register arrival %.1f ps at SS" \
+  [llength $tree_nets] $flop_mean]
+
+set tap_delay {}
+foreach inst [block_macros] {
+  dict set tap_delay [$inst getName] $tap_estimate_ps
+}
+for {set round 1} {$round <= $tap_rounds} {incr round} {
+  if {$round > 1} {
+    set tree_nets [ungated_tree_nets core_clk]
+  }
+  foreach inst [block_macros] {
+    set latency [dict get $macro_clock_latency [[$inst getMaster] getName]]
+    hang_macro_clock $inst $tree_nets [expr {$flop_mean - $latency}] [dict get $tap_delay [$inst getName]]
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach inst [block_macros] {
+    set name    [$inst getName]
+    set latency [dict get $macro_clock_latency [[$inst getMaster] getName]]
+    set target  [expr {$flop_mean - $latency}]
+    set arrival [macro_pin_arrival $inst ss]
+    dict set tap_delay $name [tap_delay_measured $inst ss]
+    set worst [expr {max($worst, abs($arrival - $target))}]
+    utl::info FLW 103 [format "round %d %-52s target %6.1f arrival %6.1f" $round $name $target $arrival]
+  }
+  if {$worst <= $tap_tolerance_ps} {
+    break
+  }
+}
+utl::info FLW 104 [format "macro taps within %.1f ps after %d rounds, %d s" $worst \
+  [expr {min($round, $tap_rounds)}] [expr {[clock seconds] - $tap_start}]]
+
+# ============================================================================
+# Constraints against the built tree
+# ============================================================================
+
+# Port delays count from the registers' mean arrival, which the SDC finds
+# only once the tree exists
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_figures 4_cts_tree
+
+# ============================================================================
+# Setup and hold repair
+# ============================================================================
+
+set repair_start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_repair_passes
+utl::info FLW 105 "setup repair took [expr {[clock seconds] - $repair_start}] s"
+
+set repair_start [clock seconds]
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_limit_pct
+utl::info FLW 106 "hold repair took [expr {[clock seconds] - $repair_start}] s"
+
+set place_start [clock seconds]
+detailed_placement
+check_placement -verbose
+utl::info FLW 107 "detailed placement took [expr {[clock seconds] - $place_start}] s"
+
+# ============================================================================
+# Checks, reports and checkpoint
+# ============================================================================
+
+estimate_parasitics -placement
+check_macros
+check_supplies
+report_clock_figures 4_cts
+report_stage_timing 4_cts
+report_figures 4_cts
+write_db $output_db
+utl::info FLW 108 "cts stage took [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# finish.tcl   Fill, final database, netlist, GDS and picture
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/post_place.tcl
+
+set input_db   [stage_file FINISH_INPUT $build_dir/5_route.odb]
+set final_base [stage_file FINISH_OUTPUT $build_dir/6_final]
+
+read_corner_views
+read_db $input_db
+set ::clock_tree_built 1
+read_constraints
+set_layer_parasitics
+set stage_start [clock seconds]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fillers only; decaps carry M1 that can break spacing to routed
+# wires. The one-site filler closes every gap, and taps stay in place.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+# Database and DEF are written before extraction, which drops the
+# router's patches
+write_db  $final_base.odb
+write_def $final_base.def
+
+set physical_only {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} && [lsearch $physical_only [$master getName]] < 0} {
+    lappend physical_only [$master getName]
+  }
+}
+write_verilog -remove_cells $physical_only $final_base.v
+utl::info FLW 140 "final views written in [expr {[clock seconds] - $stage_start}] s"
+
+# ============================================================================
+# GDS and picture
+# ============================================================================
+
+# The fake macros have no layout, so they stay empty cells in the stream
+set stream_start [clock seconds]
+exec klayout -zz -r scripts/stream_gds.py \
+  -rd def_file=$final_base.def \
+  -rd gds_file=$final_base.gds \
+  -rd top_cell=$design_top \
+  -rd empty_cells=fake.* \
+  >@ stdout 2>@ stderr
+exec python3 scripts/layout_picture.py $final_base.def $final_base.png >@ stdout 2>@ stderr
+utl::info FLW 141 "GDS and picture took [expr {[clock seconds] - $stream_start}] s"
+
+# ============================================================================
+# Final timing on extracted parasitics
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_figures 6_final
+report_stage_timing 6_final
+report_figures 6_final
+utl::info FLW 142 "finish stage took [expr {[clock seconds] - $stage_start}] s"

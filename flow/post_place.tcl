@@ -1,0 +1,429 @@
+# ----------------------------------------------------------------------------
+# post_place.tcl   Corners, settings and helpers after placement
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# Setup is judged at SS and hold at both corners. The macros have a
+# typical view only, and the same file stands in at both corners.
+set corner_names   {ss ff}
+set corner_library {ss SS ff FF}
+
+proc read_corner_views {} {
+  source $::platform_dir/liberty_suppressions.tcl
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}$::corner_names
+  foreach corner $::corner_names {
+    set kit_corner [dict get $::corner_library $corner]
+    foreach lib [concat [corner_libs $kit_corner $::vt_names] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Input and output files of a stage, from the environment or the build folder
+proc stage_file {variable default} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  return $default
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Internal clock latency assumed for each macro, in ps. The tree reaches
+# the macro's clock pins earlier by this amount.
+set macro_clock_latency {
+  fakeregfile_64x64  60
+  fakeram_256x64     80
+  fakeregfile_32x46  50
+}
+set macro_clock_pins {clk rclk wclk}
+
+# SLVT buffers and gates in the tree: with LVT the tree reached 419 ps
+# at SS, over the 350 ps insertion limit
+set cts_root_buffer       BUFx12f_ASAP7_75t_SL
+set cts_buffers           {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_clock_gate        ICGx2_ASAP7_75t_SL
+set cts_cluster_size      20
+set cts_cluster_diameter  50
+
+# Buffer at the clock pins, so that the port's driver sees one input
+# and not the wire to the tree's root in the middle of the die
+set port_clock_buffer     BUFx16f_ASAP7_75t_SL
+
+# Macro clock taps: buffer, first estimate of tap delay (buffer and wire,
+# ps), wire delay per um, rounds and the tolerance that ends them. Each
+# macro clock pin loads 25 fF, so the tap buffer is a large one.
+set tap_buffer            BUFx16f_ASAP7_75t_SL
+set tap_estimate_ps       30.0
+set tap_wire_ps_per_um    0.15
+set tap_rounds            4
+set tap_tolerance_ps      6.0
+
+set skew_limit_ps         80.0
+set insertion_limit_ps    350.0
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set cts_setup_margin      0
+set cts_hold_margin       10
+set cts_repair_passes     [stage_file CTS_REPAIR_PASSES 60]
+set hold_buffer_limit_pct 10.0
+set grt_repair_passes     [stage_file GRT_REPAIR_PASSES 20]
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+# Global routing capacity left to the detailed router, by layer
+set grt_layer_adjustments {
+  M2 0.50
+  M3 0.30
+  M4 0.20
+  M5 0.15
+  M6 0.10
+  M7 0.10
+}
+set droute_end_iteration  [stage_file DROUTE_END_ITER 64]
+set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ============================================================================
+# Pins and arrivals
+# ============================================================================
+
+proc macro_clock_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $::macro_clock_pins} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Register clock pins of a clock, macros left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[$pin instance] cell] name] ni $::macro_names} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Latest rising clock arrival at a pin in one corner, in ps; empty if none.
+# The timer updates its arrivals on a slack query first.
+proc clock_arrival_ps {pin corner} {
+  sta::worst_slack_cmd max
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]} {
+        continue
+      }
+      if {$path_corner ne $corner} {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+    $paths finish
+  }
+  return $arrival
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival_ps $pin $corner]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
+proc macro_pin_arrival {inst corner} {
+  set latest ""
+  foreach iterm [macro_clock_iterms $inst] {
+    set arrival [clock_arrival_ps [sta_pin $iterm] $corner]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# ============================================================================
+# Macro clock taps
+# ============================================================================
+
+# Nets of a clock's tree above the clock gates, each with the driving
+# buffer's output pin, its position and its arrival at SS; the port's own
+# net is left out
+proc ungated_tree_nets {clock} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [$block findNet $clock]]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]] || [string match macro_clock_tap_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend found [list [$next getName] $output $x $y [clock_arrival_ps [sta_pin $output] ss]]
+      lappend queue $next
+    }
+  }
+  return $found
+}
+
+proc tap_position {inst} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set box   [$inst getBBox]
+  set pin_x 0.0
+  set pin_y 0.0
+  set iterms [macro_clock_iterms $inst]
+  foreach iterm $iterms {
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
+  set gap [expr {round(($::macro_halo + 0.5) * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $gap - round(1.0 * $dbu)}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  return [list [expr {int($x)}] [expr {int($pin_y)}]]
+}
+
+# Connect a macro's clock pins to its tap buffer, creating the buffer on
+# the first call, and feed the buffer from the tree net whose driver
+# arrival plus the tap delay comes nearest the wanted arrival
+proc hang_macro_clock {inst tree_nets target tap_delay} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set name  [$inst getName]
+  if {![dict exists $::macro_taps $name]} {
+    set index  [dict size $::macro_taps]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_buffer] macro_clock_tap_$index]
+    set net    [odb::dbNet_create $block macro_clock_tap_$index]
+    $net setSigType CLOCK
+    lassign [tap_position $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach iterm [macro_clock_iterms $inst] {
+      $iterm connect $net
+    }
+    dict set ::macro_taps $name [list $buffer ""]
+  }
+  lassign [dict get $::macro_taps $name] buffer
+  lassign [$buffer getLocation] tap_x tap_y
+
+  set best ""
+  set best_score 1e9
+  foreach candidate $tree_nets {
+    lassign $candidate net_name driver x y driver_arrival
+    if {$driver_arrival eq ""} {
+      continue
+    }
+    set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
+    set estimate [expr {$driver_arrival + $tap_delay + $::tap_wire_ps_per_um * $distance}]
+    set score [expr {abs($estimate - $target) + 0.02 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $net_name $driver $driver_arrival $distance]
+    }
+  }
+  lassign $best net_name driver driver_arrival distance
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [$block findNet $net_name]
+  dict set ::macro_taps $name [list $buffer $best]
+}
+set macro_taps {}
+
+# Delay from the feeding driver's output to the macro pins, less the wire
+# estimate, so that the next round can choose again
+proc tap_delay_measured {inst corner} {
+  lassign [dict get $::macro_taps [$inst getName]] buffer choice
+  lassign $choice net_name driver driver_arrival distance
+  set arrival [macro_pin_arrival $inst $corner]
+  set driver_now [clock_arrival_ps [sta_pin $driver] $corner]
+  return [expr {$arrival - $driver_now - $::tap_wire_ps_per_um * $distance}]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+proc master_area_um2 {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# The resizer names its hold buffers hold<N>, and the names survive the
+# later stages
+proc hold_buffer_share {} {
+  set block [ord::get_db_block]
+  set hold_area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + [master_area_um2 [$inst getMaster]]}]
+      incr count
+    }
+  }
+  set cell_area 0.0
+  foreach inst [std_cells] {
+    if {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
+      set cell_area [expr {$cell_area + [master_area_um2 [$inst getMaster]]}]
+    }
+  }
+  return [list $count $hold_area $cell_area [expr {100.0 * $hold_area / max(1e-9, $cell_area)}]]
+}
+
+# Insertion and skew of core_clk over registers and macro pins, macros
+# counted as pin arrival plus assumed latency, in each corner
+proc report_clock_figures {stage} {
+  set report [open $::build_dir/reports/${stage}_clock.txt w]
+  set registers [register_clock_pins core_clk]
+  foreach corner $::corner_names {
+    set low 1e9
+    set high -1e9
+    foreach pin $registers {
+      set arrival [clock_arrival_ps $pin $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      set low  [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    set register_low  $low
+    set register_high $high
+    foreach inst [block_macros] {
+      set latency [dict get $::macro_clock_latency [[$inst getMaster] getName]]
+      foreach iterm [macro_clock_iterms $inst] {
+        set arrival [clock_arrival_ps [sta_pin $iterm] $corner]
+        if {$arrival eq ""} {
+          puts $report "$corner [$inst getName]/[[$iterm getMTerm] getName] has no clock"
+          continue
+        }
+        set low  [expr {min($low, $arrival + $latency)}]
+        set high [expr {max($high, $arrival + $latency)}]
+      }
+    }
+    puts $report [format "%-4s registers %7.1f to %7.1f ps   with macros %7.1f to %7.1f ps   skew %6.1f ps   insertion %6.1f ps" \
+      $corner $register_low $register_high $low $high [expr {$high - $low}] $high]
+  }
+  close $report
+  puts [read [set file [open $::build_dir/reports/${stage}_clock.txt]]]
+  close $file
+}
+
+proc worst_path_slack {corner side} {
+  set path [lindex [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    return 0.0
+  }
+  return [get_property $path slack]
+}
+
+proc report_stage_timing {stage} {
+  set report [open $::build_dir/reports/${stage}_timing.txt w]
+  foreach corner $::corner_names {
+    puts $report [format "%-24s %10.1f" "wns_setup_${corner}_ps" [worst_path_slack $corner max]]
+    puts $report [format "%-24s %10.1f" "wns_hold_${corner}_ps"  [worst_path_slack $corner min]]
+  }
+  lassign [hold_buffer_share] count hold_area cell_area share
+  puts $report [format "%-24s %10d"   "hold_buffers"        $count]
+  puts $report [format "%-24s %10.1f" "hold_buffer_area_um2" $hold_area]
+  puts $report [format "%-24s %10.2f" "hold_buffer_pct"     $share]
+  close $report
+  puts [read [set file [open $::build_dir/reports/${stage}_timing.txt]]]
+  close $file
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format end \
+    > $::build_dir/reports/${stage}_setup_endpoints.txt
+  report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+    > $::build_dir/reports/${stage}_setup_paths.txt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -format end \
+    > $::build_dir/reports/${stage}_hold_endpoints.txt
+}
+
+# ============================================================================
+# Routing figures
+# ============================================================================
+
+# Runs global_route and keeps its last congestion table; returns the total
+# overflow of that table
+proc global_route_logged {stage args} {
+  tee -variable route_log [list global_route {*}$args]
+  set table {}
+  set overflow -1
+  foreach line [split $route_log \n] {
+    if {[regexp {^Layer\s} $line]} {
+      set table [list $line]
+      continue
+    }
+    if {[llength $table] > 0 && [regexp {^(M\d+|Total|-+)\s*} $line]} {
+      lappend table $line
+    }
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> value]} {
+      set overflow $value
+    }
+  }
+  set report [open $::build_dir/reports/${stage}_congestion.txt w]
+  puts $report [join $table \n]
+  puts $report [format "%-24s %10d" "overflow" $overflow]
+  close $report
+  return $overflow
+}
+
+proc drc_marker_count {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set file [open $report_file]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}

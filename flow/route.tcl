@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# route.tcl   Global route, repair, detailed route
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/post_place.tcl
+
+set input_db   [stage_file ROUTE_INPUT  $build_dir/4_cts.odb]
+set global_db  [stage_file GRT_OUTPUT   $build_dir/5_1_grt.odb]
+set output_db  [stage_file ROUTE_OUTPUT $build_dir/5_route.odb]
+set route_step [stage_file ROUTE_STEP   all]
+
+read_corner_views
+set ::clock_tree_built 1
+set_layer_parasitics
+apply_dont_use
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+if {$route_step in {all global}} {
+  read_db $input_db
+  read_constraints
+  set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+    -clock ${min_clock_routing_layer}-${max_routing_layer}
+  set stage_start [clock seconds]
+
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set overflow [global_route_logged 5_1_grt_first \
+    -congestion_iterations  100 \
+    -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
+    -allow_congestion \
+    -verbose]
+  utl::info FLW 120 "global route took [expr {[clock seconds] - $stage_start}] s, overflow $overflow"
+
+  # Repair on global-route parasitics, then route the changed nets again
+  set repair_start [clock seconds]
+  estimate_parasitics -global_routing
+  report_stage_timing 5_1_grt_before_repair
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $grt_repair_passes
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_limit_pct
+  detailed_placement
+  check_placement -verbose
+  set overflow [global_route_logged 5_1_grt -end_incremental \
+    -congestion_report_file $build_dir/reports/5_1_grt_congestion_final.rpt \
+    -allow_congestion -verbose]
+  utl::info FLW 121 "repair at global route took [expr {[clock seconds] - $repair_start}] s"
+
+  estimate_parasitics -global_routing
+  report_clock_figures 5_1_grt
+  report_stage_timing 5_1_grt
+  report_figures 5_1_grt
+  write_db $global_db
+  utl::info FLW 122 "global route stage took [expr {[clock seconds] - $stage_start}] s"
+  if {$overflow > 0} {
+    utl::error FLW 123 "global route left $overflow overflow; detailed route is not started"
+  }
+}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+if {$route_step in {all detail}} {
+  if {$route_step eq "detail"} {
+    read_db $global_db
+    read_constraints
+    set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+      -clock ${min_clock_routing_layer}-${max_routing_layer}
+  }
+  set stage_start [clock seconds]
+  detailed_route \
+    -output_drc           $build_dir/reports/5_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer    $max_routing_layer \
+    -droute_end_iter      $droute_end_iteration \
+    -verbose              1
+  utl::info FLW 124 "detailed route took [expr {[clock seconds] - $stage_start}] s"
+
+  # The platform's technology file has no antenna rules, so this finds
+  # nothing by construction
+  check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
+
+  set violations [drc_marker_count $build_dir/reports/5_route_drc.rpt]
+  utl::info FLW 125 "$violations detailed-route violations"
+  write_db $output_db
+
+  # Parasitics after the checkpoint, which the extraction would change
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  report_clock_figures 5_route
+  report_stage_timing 5_route
+  report_figures 5_route
+  if {$violations > 0} {
+    utl::error FLW 126 "detailed route left $violations violations"
+  }
+}
