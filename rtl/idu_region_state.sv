@@ -84,32 +84,45 @@ module idu_region_state (
     end
   end
 
-  // Entry count, one cycle behind the free vector
-  // The count is split into group sums so that no 256-input adder sits in
-  // front of a flop. The free count stays low by one cycle, which is safe.
+  // Entry count, two cycles behind the free vector
+  // The count is summed in two registered steps so that no wide adder sits
+  // in front of the free count. The free count stays low meanwhile, which is
+  // safe for the hold decision.
   logic [15:0][4:0] group_count;
-  logic             entered_any;
+  logic [8:0]       group_sum;
+  logic             group_any;
+  logic             total_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       group_count <= '0;
-      entered_any <= 1'b0;
+      group_any   <= 1'b0;
     end else begin
       for (int group = 0; group < 16; group++) begin
         group_count[group] <= 5'($countones(enter[16 * group +: 16]));
       end
-      entered_any <= |enter;
+      group_any <= |enter;
     end
   end
 
   always_comb begin
-    entered_count = 9'd0;
+    group_sum = 9'd0;
     for (int group = 0; group < 16; group++) begin
-      entered_count = entered_count + 9'(group_count[group]);
+      group_sum = group_sum + 9'(group_count[group]);
     end
   end
 
-  assign settling = (|enter) | entered_any;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entered_count <= '0;
+      total_any     <= 1'b0;
+    end else begin
+      entered_count <= group_sum;
+      total_any     <= group_any;
+    end
+  end
+
+  assign settling = (|enter) | group_any | total_any;
 
 `ifndef SYNTHESIS
   // Region ownership

@@ -59,6 +59,8 @@ module idu_regport_core
   logic [31:0]             rename_counter;
   logic [31:0]             retire_counter;
   logic [31:0]             hold_counter;
+  logic                    status_idle;
+  logic [8:0]              status_free_count;
 
   // Request from the reg_clk side
   idu_sync #(.WIDTH(1)) u_request_sync (
@@ -82,13 +84,21 @@ module idu_regport_core
     end
   end
 
+  // Status sampled ahead of the read multiplexer
+  // The idle term gathers every unit of the die, so it is registered here
+  // and a read returns the state of one cycle earlier.
+  always_ff @(posedge clk) begin
+    status_idle       <= idle;
+    status_free_count <= free_count;
+  end
+
   // Read multiplexer
   always_comb begin
     read_value = '0;
     if (!address_high) begin
       case (address_word)
         WORD_CTRL:         read_value = {31'd0, run};
-        WORD_STATUS:       read_value = {15'd0, free_count, 6'd0, run, idle};
+        WORD_STATUS:       read_value = {15'd0, status_free_count, 6'd0, run, status_idle};
         WORD_PAIR_COUNT:   read_value = pair_counter;
         WORD_RENAME_COUNT: read_value = rename_counter;
         WORD_RETIRE_COUNT: read_value = retire_counter;

@@ -275,10 +275,10 @@ module idu_rename
   logic [1:0][7:0]   pick_region;
   logic [1:0][255:0] pick_onehot;
   logic [255:0]      take;
-  logic [1:0]      consumed;
-  logic [1:0]      available;
-  logic [1:0]      remaining;
-  logic [1:0]      take_enable;
+  logic [1:0]        consumed;
+  logic [1:0]        available;
+  logic [1:0]        remaining;
+  logic [1:0]        take_enable;
 
   idu_free_pick u_free_pick (
     .free        (free),
@@ -298,8 +298,8 @@ module idu_rename
       slot_valid <= '0;
     end else begin
       case (remaining)
-        2'd2: slot_valid <= 2'b11;
-        2'd1: slot_valid <= {pick_valid[0], 1'b1};
+        2'd2:    slot_valid <= 2'b11;
+        2'd1:    slot_valid <= {pick_valid[0], 1'b1};
         default: slot_valid <= pick_valid;
       endcase
     end
@@ -459,7 +459,7 @@ module idu_rename
       end
       assert (consumed <= available)
         else $error("pair in REN2 without regions in the allocation register");
-      assert (int'(free_count) + int'(entered_count) == $countones(free) + int'(available))
+      assert (int'(free_count) + int'(entered_count) + int'(u_region_state.group_sum) == $countones(free) + int'(available))
         else $error("free count %0d inconsistent with %0d free and %0d held", free_count, $countones(free), available);
     end
   end

@@ -41,8 +41,8 @@ module idu_rob (
   logic [1:0][2:0]      head_mask;
 
   // Row read one ahead of the head
-  logic       ahead_ok;
-  logic [5:0] ahead_row;
+  logic             ahead_ok;
+  logic [5:0]       ahead_row;
   logic [1:0][63:0] ahead_data;
 
   // Write words

@@ -1,0 +1,27 @@
+..
+   ---------------------------------------------------------------------------
+   index.rst   Table of implementation runs
+   ---------------------------------------------------------------------------
+
+=====================
+Shikoku-IDU run table
+=====================
+
+Each row is one run of the flow. Slacks are at the slow corner (SS) with the
+functional-mode constraints, ideal clocks before the tree, in ps. Area is the
+standard-cell area without macros. A dash means that the stage was not reached.
+The records beside this table give the cause and fix of each run that decided
+something.
+
+====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
+Run   Commit      Stage reached          WNS         TNS        Hold WNS   Overflow  DRC    Cells      Area (um2)
+====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
+r01   ceed414     synthesis, 16 entries  -83         --         --         --        --     79,024     9,481
+r02   ceed414+    synthesis, 12 entries  --          --         --         --        --     70,749     8,321
+r03   ceed414+    placement, 16 entries  -261.5      -9,172     +12.0      --        --     82,278     10,564
+====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
+
+The synthesis slack of r01 is the floorplan stage's estimate without wires.
+r02 and r03 ran on the working tree of their day, on top of the commit named
+with the rename changes in progress, and are recorded for the decisions they
+made.
