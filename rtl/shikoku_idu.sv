@@ -5,7 +5,7 @@
 module shikoku_idu
   import idu_pkg::*;
 #(
-  parameter int QUEUE_ENTRIES = 16
+  parameter int QUEUE_ENTRIES = 12
 ) (
   // Command
   input  logic                  cmd_valid,
