@@ -24,7 +24,7 @@ carry no predicted branches, so no operation is cancelled and the map needs no
 recovery copy. Results live in scratchpad regions named by an 8-bit number, so
 the reorder buffer holds bookkeeping only.
 
-The block is one flat level in ASAP7 at 900 MHz with about 49,000 cells and 16
+The block is one flat level in ASAP7 at 900 MHz with about 71,000 cells and 16
 SRAM macros. It also carries the load DMA's 288-bit fill bus from the west edge
 to the east edge through two pipeline stages. The ports are listed in the
 Shikoku-IDU interface, section 1.
@@ -39,7 +39,7 @@ Instruction buffer                     64 rows of one pair (128 instructions)
 Sequence table                         512 templates
 Logical buffers, physical regions      64, 256
 Reorder buffer                         128 entries, 2 retired per cycle
-Queue entries per engine               ``QUEUE_ENTRIES`` (16)
+Queue entries per engine               ``QUEUE_ENTRIES`` (12)
 Credits per engine                     16 (``ENGINE_CREDITS``)
 Latency, acceptance to issue port      8 cycles by design (limit 10)
 Stream of 1,000 operations             507 cycles by design (limit 520)
@@ -300,6 +300,13 @@ Issue in the sense of the requirements is the selection in c+1, the cycle
 after the completion is registered. The rename copy sets the ready vector at
 the end of c+1.
 
+The dependent can be selected in c+1 only if its queue entry exists then,
+which is the case when its DSP cycle is c or earlier. A completion on its port
+in the cycle before the dependent's DSP cycle is registered during DSP and
+sets the ready bit as the entry is written, so the dependent is selected in
+the cycle after DSP and appears on its port in c+4. In general the dependent
+is on its port in the later of c+3 and its DSP cycle plus 3.
+
 Each engine starts with 16 credits. A selection takes one, and each registered
 completion of the engine's own bus returns one, counted in the credit check of
 the same cycle. A credit taken in SEL in cycle s is on the port in s+2. If the
@@ -315,7 +322,9 @@ the engine latency bound is 29 cycles.
 The 128 entries are split over two 64x64 register files by index parity, so
 REN2 writes one entry per macro and retirement reads one entry per macro in
 each cycle. An entry holds the destination region, the distinct source regions
-and flags.
+and flags. Each renamed pair takes one row of both macros, so a pair with one
+operation leaves its odd entry empty, and a stream of single operations has at
+most 64 operations in flight.
 
 The head pair is read one cycle ahead. A register-file read and a write of the
 same row on one edge return the old row, so a head register counts as valid
@@ -485,10 +494,14 @@ involve a macro are estimates.
 15.1 Cell count
 ---------------
 
-The estimate below is for 16 entries per queue. Tags and comparators grow with
-the entry count and the age matrix with its square (N(N-1)/2 flops per queue),
-so 12 entries give about 45,000 cells and 32 entries about 69,000 cells with
-11,800 flops.
+The plan's estimate below is for 16 entries per queue. Tags and comparators
+grow with the entry count and the age matrix with its square (N(N-1)/2 flops
+per queue). The first synthesis of the full RTL (runs r01 and r02) measured
+79,024 cells and 8,620 flops at 16 entries and 70,749 cells and 7,938 flops at
+12 entries, before scan, tree and repair. The rename unit takes about 45,000
+of them against about 18,000 estimated, mostly in the reader counts (about
+18,500 cells for 256 counters that move by up to two in each direction per
+cycle) and the region state (about 8,500).
 
 ===================================================  ======  =======
 Unit                                                 Flops   Cells
@@ -510,9 +523,9 @@ Total                                                8,300   49,000
 ---------------------
 
 ``QUEUE_ENTRIES`` is even and accepted from 12 to 32, and throughput must
-hold across that range. The value used is 16. The record of the first
-synthesis run in runs/ gives the cells per unit and the reason for the value
-chosen. The cell area, clock sinks and hold-buffer budget follow from that
+hold across that range. The value used is 12, the accepted size that comes
+nearest 50,000 cells, because every accepted size exceeds it. The record of
+the first synthesis run in runs/ gives the cells per unit. The cell area, clock sinks and hold-buffer budget follow from that
 value before the outline is fixed.
 
 15.3 Core area
