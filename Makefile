@@ -18,7 +18,9 @@ SETTINGS      := flow/settings.tcl flow/common.tcl
 
 OPENROAD_RUN   = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts route finish ci-flow clean
+.PHONY: synth floorplan place cts route finish ci-flow ci clean
+.PHONY: check-floorplan check-floorplan-selftest check-scan check-scan-selftest
+.PHONY: check-xprop check-xprop-selftest check-shares check-fill
 
 # ============================================================================
 # Stages
@@ -54,6 +56,44 @@ cts route finish:
 
 ci-flow: place
 	@cat $(BUILD_DIR)/logs/*.time
+
+ci:
+	bash scripts/ci.sh
+
+# ============================================================================
+# Own checks, on the placed database until the final one exists
+# ============================================================================
+
+DB ?= $(BUILD_DIR)/3_place.odb
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-selftest: $(BUILD_DIR)/3_place.odb
+	bash scripts/check_floorplan_selftest.sh
+
+check-scan:
+	$(PYTHON_EXE) scripts/scan_shift_sim.py $(DB) --chains $(BUILD_DIR)/scan_chains.txt --work $(BUILD_DIR)/scan_shift
+
+# A chain cut in one place must fail the shift simulation
+check-scan-selftest:
+	CUT_IN=$(DB) CUT_CHAINS=$(BUILD_DIR)/scan_chains.txt CUT_OUT=$(BUILD_DIR)/scan_cut.v \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/cut_scan_chain.tcl
+	! $(PYTHON_EXE) scripts/scan_shift_sim.py $(BUILD_DIR)/scan_cut.v --chains $(BUILD_DIR)/scan_chains.txt \
+	  --work $(BUILD_DIR)/scan_cut
+
+check-xprop:
+	bash scripts/xprop_check.sh --work $(BUILD_DIR)/xprop
+
+# A run that never applies core_rst_n must fail the four-state check
+check-xprop-selftest:
+	! bash scripts/xprop_check.sh --work $(BUILD_DIR)/xprop_bad --args tests/cases/xprop_core_reset_unapplied.args
+
+check-shares:
+	SHARES_DB=$(DB) $(OPENROAD) -no_init -no_splash -exit scripts/cell_shares.tcl
+
+check-fill:
+	FILL_DB=$(DB) $(OPENROAD) -no_init -no_splash -exit scripts/fill_bus_check.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
