@@ -41,7 +41,7 @@ that changes the architecture is reviewed in the same way and added here.
        next two free regions are picked one cycle early.
      - chain (back-to-back dependent pairs), pressure (200-pair loop,
        free count back to 192)
-     - not yet run
+     - yes: without forwarding from REN2 or within the pair, 9 runs fail
    * - R2
      - With the reorder buffer empty at head h, REN2 writes row h on the
        edge at which the read-ahead samples it. The new entry is judged
@@ -53,7 +53,7 @@ that changes the architecture is reviewed in the same way and added here.
        REN2. The instruction buffer's read pointer follows the same rule.
      - latency, workload (both buffers wrap), reader-count assertion in
        every run
-     - not yet run
+     - yes: with a row written at the read-ahead edge counted valid, chain and reg_reset fail
    * - R3
      - In the pair {load into B1, compound instruction whose first row
        reads B1} the sequence streamed while the older load waited, so
@@ -72,7 +72,7 @@ that changes the architecture is reviewed in the same way and added here.
        count never exceeds 128.
      - pressure (128 operations naming one region in all three sources
        behind a slow one)
-     - not yet run
+     - yes: with a count per source slot, pressure fails
    * - R5
      - With 8 credits an engine issues at most 8/(L+3) operations per
        cycle, so the 1,000-operation stream misses 520 cycles for engine
@@ -81,7 +81,7 @@ that changes the architecture is reviewed in the same way and added here.
      - 16 credits. The interface states the 29-cycle engine latency bound
        under which the stream figure holds.
      - workload (engine latencies at 29 cycles)
-     - not yet run
+     - yes: with 8 credits, workload gives 1,003 cycles
    * - R6
      - A region freed from its reset mapping is still ready and retired.
        As a store's tag it is freed again while the store is in flight,
@@ -90,7 +90,7 @@ that changes the architecture is reviewed in the same way and added here.
      - Allocation clears ready, retired and dead (a tag is set dead) and
        wins over a free of the same region in that cycle.
      - random1, random2
-     - not yet run
+     - yes: with ready and retired kept at allocation, 6 runs fail
    * - R7
      - Engines that run on through a core reset deliver completions for
        operations issued before it. Credits rise above 16 and ready bits
@@ -109,7 +109,7 @@ that changes the architecture is reviewed in the same way and added here.
        synchronized into ``core_clk``. An access waits for the core reset
        to end, and ``reg_rdata`` is held in ``reg_clk`` flops.
      - core_reset, reg_reset
-     - not yet run
+     - yes: with the handshake or SEQ_ROW reset by core_rst_n, core_reset fails
    * - R9
      - A core reset dropped fill-bus beats from a load DMA that was not
        in reset.
@@ -118,7 +118,7 @@ that changes the architecture is reviewed in the same way and added here.
        data stages have no reset, and ``reg_rst_n`` does not touch the
        fill bus.
      - fill, reg_reset
-     - not yet run
+     - yes: with the fill valid stage not reset, fill fails
    * - R10
      - The timing budget left out the macros' assumed clock latency, and
        the plan counted 16 macro clock pins where the register files'
@@ -171,7 +171,7 @@ that changes the architecture is reviewed in the same way and added here.
      - Serious
      - The dead mark overrides the clear from the allocation.
      - pressure (over 200 pairs writing one buffer twice)
-     - not yet run
+     - yes: with the dead mark lost, pressure stalls
    * - S2
      - A load could overtake an earlier store to the same memory address,
        because only scratchpad buffers are tracked.
@@ -204,6 +204,8 @@ that changes the architecture is reviewed in the same way and added here.
 =========================================
 
 A passing run shows only that the fix works, not that the run would catch the
-fault. The run of each serious finding is therefore to be shown failing once,
-on a scratch copy of the design with that fix disabled, and the result is
-entered in the last column. No such run has been made yet.
+fault. The run of each serious finding is therefore shown failing once, on a
+scratch copy of the RTL with that fix disabled and the RTL assertions left
+out, and the result is entered in the last column. The faults were planted one
+at a time and the twelve runs repeated on each. R3, R7 and S2 to S4 have not
+been shown failing yet: their rows say so.
