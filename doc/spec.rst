@@ -256,9 +256,12 @@ Rename holds the pair in DEC while any of the conditions below is true.
 * A queue named by a valid operation of the pair has ``space_ok`` low.
 
 Each queue drives a registered ``space_ok`` that is high when each of its two
-banks has at least 4 free entries, counting the writes and frees of the edge
-that loads it. The 4 entries cover the accepted pair and the three pairs
-ahead of it in REN1, REN2 and DSP.
+banks has at least 4 free entries, counting the writes of the edge that loads
+it and one free that is certain: the selection of the queue's oldest valid
+entry when its stored ready bits are all set and its engine has a credit.
+Other frees are counted one cycle later, which errs on the safe side by at
+most one entry per bank. The 4 entries cover the accepted pair and the three
+pairs ahead of it in REN1, REN2 and DSP.
 
 5.7 Memory order
 ----------------

@@ -3,14 +3,17 @@
 // ----------------------------------------------------------------------------
 
 module idu_age_matrix #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 ) (
   input  logic               clk,
   input  logic               rst,
   input  logic [ENTRIES-1:0] write,
   input  logic [ENTRIES-1:0] write_first,
+  input  logic [ENTRIES-1:0] valid,
   input  logic [ENTRIES-1:0] request,
-  output logic [ENTRIES-1:0] grant
+  output logic [ENTRIES-1:0] grant,
+  output logic [ENTRIES-1:0] bank_grant,
+  output logic [ENTRIES-1:0] oldest
 );
 
   // older[j][i] is 1 when entry j entered before entry i
@@ -46,6 +49,32 @@ module idu_age_matrix #(
     end
 
     assign grant[i] = request[i] & ~|blocking;
+  end
+
+  // Oldest request among entries of the same parity
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_bank_grant
+    logic [ENTRIES-1:0] blocking;
+
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_column
+      if (j % 2 == i % 2) begin : g_same_bank
+        assign blocking[j] = request[j] & older[j][i];
+      end else begin : g_other_bank
+        assign blocking[j] = 1'b0;
+      end
+    end
+
+    assign bank_grant[i] = request[i] & ~|blocking;
+  end
+
+  // Oldest valid entry, from flops only
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
+    logic [ENTRIES-1:0] blocking;
+
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_column
+      assign blocking[j] = valid[j] & older[j][i];
+    end
+
+    assign oldest[i] = valid[i] & ~|blocking;
   end
 
   // Checks

@@ -4,7 +4,7 @@
 
 module idu_queue #(
   parameter int ENGINE        = 0,
-  parameter int QUEUE_ENTRIES = 16
+  parameter int QUEUE_ENTRIES = 12
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -26,6 +26,7 @@ module idu_queue #(
 
   localparam int BANK_ENTRIES = QUEUE_ENTRIES / 2;
   localparam int ROW_BITS     = 5;
+  localparam int COUNT_BITS   = $clog2(BANK_ENTRIES + 1);
   localparam int SPACE_NEEDED = 4;
 
   if ((QUEUE_ENTRIES % 2 != 0) || (QUEUE_ENTRIES < 12) || (QUEUE_ENTRIES > 32)) begin : g_size_check
@@ -36,24 +37,33 @@ module idu_queue #(
   // Completion registers
   // ==========================================================================
 
-  // Each queue keeps its own copy beside its tags. The keep attribute sits on
-  // the flops as well as the nets, because synthesis merges identical flops
-  // unless both carry it.
-  (* keep *) logic [NUM_ENGINES-1:0]                   completion_valid;
-  (* keep *) logic [NUM_ENGINES-1:0][REGION_BITS-1:0]  completion_region;
+  // Each queue keeps its own copies beside its tags, one per bank, so that
+  // every region bit drives only half of the comparators. The keep attribute
+  // sits on the flops as well as the nets, because synthesis merges
+  // identical flops unless both carry it.
+  logic [1:0][NUM_ENGINES-1:0]                   completion_valid;
+  logic [1:0][NUM_ENGINES-1:0][REGION_BITS-1:0]  completion_region;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      completion_valid <= '0;
-    end else begin
-      completion_valid <= cmp_valid;
+  for (genvar b = 0; b < 2; b++) begin : g_completion
+    (* keep *) logic [NUM_ENGINES-1:0]                   valid;
+    (* keep *) logic [NUM_ENGINES-1:0][REGION_BITS-1:0]  region;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= '0;
+      end else begin
+        valid <= cmp_valid;
+      end
     end
-  end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    completion_region <= cmp_region;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      region <= cmp_region;
+    end
+
+    assign completion_valid[b]  = valid;
+    assign completion_region[b] = region;
   end
 
   // ==========================================================================
@@ -70,52 +80,55 @@ module idu_queue #(
   logic [QUEUE_ENTRIES-1:0]                        entry_grant;
 
   // ==========================================================================
-  // Dispatch lanes and bank choice
+  // Dispatch lanes
   // ==========================================================================
 
-  logic [1:0]                    lane_take;
-  logic                          both_lanes;
-  logic                          prefer_odd;
-  logic [1:0]                    lane_bank;
-  logic [1:0]                    bank_write;
-  logic [1:0]                    bank_lane;
-  logic [1:0][BANK_ENTRIES-1:0]  bank_level;
+  // The lanes arrive late from rename, so each lane's sources are checked
+  // against the completions before any bank choice, and the lane signals
+  // only steer the last multiplexer and write enables.
+  logic [1:0]                        lane_take;
+  logic [1:0][2:0][REGION_BITS-1:0]  lane_source;
+  logic [1:0][2:0]                   lane_ready;
 
-  assign lane_take[0] = dsp_valid[0] & (dsp_engine[0] == ENGINE_BITS'(ENGINE));
-  assign lane_take[1] = dsp_valid[1] & (dsp_engine[1] == ENGINE_BITS'(ENGINE));
-  assign both_lanes   = &lane_take;
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    assign lane_take[l] = dsp_valid[l] & (dsp_engine[l] == ENGINE_BITS'(ENGINE));
 
-  // Bank choice
-  // Two operations of one pair go one per bank, and a single operation goes
-  // to the bank with more free entries.
-  assign prefer_odd   = |(bank_level[1] & ~bank_level[0]);
-  assign lane_bank[0] = both_lanes ? 1'b0 : prefer_odd;
-  assign lane_bank[1] = both_lanes ? 1'b1 : prefer_odd;
+    // Sources of the lane
+    // Unused sources are stored as region 0 and ready, so the issue word
+    // carries zeros there. A registered completion of this cycle also
+    // readies a source, in case the ready vector has not seen it.
+    for (genvar s = 0; s < 3; s++) begin : g_source
+      logic                   used;
+      logic [NUM_ENGINES-1:0] hit;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank_route
-    assign bank_write[b] = (lane_take[0] & (lane_bank[0] == 1'(b))) | (lane_take[1] & (lane_bank[1] == 1'(b)));
-    assign bank_lane[b]  = ~(lane_take[0] & (lane_bank[0] == 1'(b)));
+      assign used = dsp_payload[l].src_count > 2'(s);
+
+      for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_hit
+        assign hit[e] = completion_valid[l][e] & (dsp_src_region[l][s] == completion_region[l][e]);
+      end
+
+      assign lane_source[l][s] = used ? dsp_src_region[l][s] : '0;
+      assign lane_ready[l][s]  = dsp_src_ready[l][s] | ~used | (|hit);
+    end
   end
 
   // ==========================================================================
-  // Dispatch write, one entry per bank
+  // Free entries and bank choice
   // ==========================================================================
 
-  logic [1:0][BANK_ENTRIES-1:0]      bank_slot;
-  logic [1:0][ROW_BITS-1:0]          bank_write_row;
-  logic [1:0][2:0][REGION_BITS-1:0]  bank_source;
-  logic [1:0][2:0]                   bank_source_ready;
-  logic [1:0]                        bank_clk;
-  payload_t [1:0]                    bank_payload;
+  logic [1:0][BANK_ENTRIES-1:0]  bank_slot;
+  logic [1:0][ROW_BITS-1:0]      bank_write_row;
+  logic [1:0][COUNT_BITS-1:0]    bank_free;
+  logic                          prefer_odd;
+  logic [1:0]                    bank_write;
+  logic [1:0]                    bank_lane;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank_write
-
-    logic [BANK_ENTRIES-1:0]      free_entry;
-    logic [BANK_ENTRIES-1:0]      slot;
-    logic [ROW_BITS-1:0]          write_row;
-    payload_t                     lane_payload;
-    logic [2:0][REGION_BITS-1:0]  lane_source;
-    logic [2:0]                   lane_ready;
+  // Slot, row and free count come from registered valid bits only
+  for (genvar b = 0; b < 2; b++) begin : g_bank_slot
+    logic [BANK_ENTRIES-1:0]  free_entry;
+    logic [BANK_ENTRIES-1:0]  slot;
+    logic [ROW_BITS-1:0]      write_row;
+    logic [COUNT_BITS-1:0]    free_count;
 
     for (genvar k = 0; k < BANK_ENTRIES; k++) begin : g_free
       assign free_entry[k] = ~entry_valid[2 * k + b];
@@ -141,36 +154,68 @@ module idu_queue #(
       end
     end
 
-    assign bank_slot[b]      = slot;
-    assign bank_write_row[b] = write_row;
-
-    // Sources of the chosen lane
-    // Unused sources are stored as region 0 and ready, so the issue word
-    // carries zeros there. A registered completion of this cycle also
-    // readies a source, in case the ready vector has not seen it.
-    assign lane_payload = bank_lane[b] ? dsp_payload[1]    : dsp_payload[0];
-    assign lane_source  = bank_lane[b] ? dsp_src_region[1] : dsp_src_region[0];
-    assign lane_ready   = bank_lane[b] ? dsp_src_ready[1]  : dsp_src_ready[0];
-
-    assign bank_payload[b] = lane_payload;
-
-    for (genvar s = 0; s < 3; s++) begin : g_source
-      logic                   used;
-      logic [NUM_ENGINES-1:0] hit;
-
-      assign used = lane_payload.src_count > 2'(s);
-
-      for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_hit
-        assign hit[e] = completion_valid[e] & (lane_source[s] == completion_region[e]);
+    always_comb begin
+      free_count = '0;
+      for (int k = 0; k < BANK_ENTRIES; k++) begin
+        free_count = free_count + COUNT_BITS'(free_entry[k]);
       end
-
-      assign bank_source[b][s]       = used ? lane_source[s] : '0;
-      assign bank_source_ready[b][s] = lane_ready[s] | ~used | (|hit);
     end
 
+    assign bank_slot[b]      = slot;
+    assign bank_write_row[b] = write_row;
+    assign bank_free[b]      = free_count;
+  end
+
+  // Bank choice
+  // Two operations of one pair go one per bank, the older one to the even
+  // bank. A single operation goes to the bank that had more free entries
+  // after the previous edge's writes. That choice is a register, so the
+  // lanes meet it only at the write enables, and it is always safe because
+  // space is kept in both banks for every operation.
+  logic odd_more_free;
+  logic odd_more_free_after_even;
+  logic odd_more_free_after_odd;
+
+  assign odd_more_free            = bank_free[1] > bank_free[0];
+  assign odd_more_free_after_even = bank_free[1] >= bank_free[0];
+  assign odd_more_free_after_odd  = {1'b0, bank_free[1]} > ({1'b0, bank_free[0]} + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_odd <= 1'b0;
+    end else begin
+      case (bank_write)
+        2'b01:   prefer_odd <= odd_more_free_after_even;
+        2'b10:   prefer_odd <= odd_more_free_after_odd;
+        default: prefer_odd <= odd_more_free;
+      endcase
+    end
+  end
+
+  assign bank_write[0] = prefer_odd ? (&lane_take) : (|lane_take);
+  assign bank_write[1] = prefer_odd ? (|lane_take) : (&lane_take);
+  assign bank_lane[0]  = ~lane_take[0];
+  assign bank_lane[1]  = lane_take[1];
+
+  // ==========================================================================
+  // Dispatch write, one entry per bank
+  // ==========================================================================
+
+  logic [1:0][2:0][REGION_BITS-1:0]  bank_source;
+  logic [1:0][2:0]                   bank_source_ready;
+  logic [1:0]                        bank_clk;
+  payload_t [1:0]                    bank_payload;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_write
+
+    assign bank_payload[b]      = bank_lane[b] ? dsp_payload[1] : dsp_payload[0];
+    assign bank_source[b]       = bank_lane[b] ? lane_source[1] : lane_source[0];
+    assign bank_source_ready[b] = bank_lane[b] ? lane_ready[1]  : lane_ready[0];
+
+    // When both lanes write, the even bank holds the older operation
     for (genvar k = 0; k < BANK_ENTRIES; k++) begin : g_entry_write
       assign entry_write[2 * k + b]       = bank_write[b] & bank_slot[b][k];
-      assign entry_write_first[2 * k + b] = ~bank_lane[b];
+      assign entry_write_first[2 * k + b] = (b == 0);
     end
 
     // Source tags, clocked only when their bank is written
@@ -185,7 +230,7 @@ module idu_queue #(
       logic [2:0][REGION_BITS-1:0] tag;
 
       always_ff @(posedge bank_clk[b]) begin
-        if (slot[k]) begin
+        if (bank_slot[b][k]) begin
           tag <= bank_source[b];
         end
       end
@@ -207,7 +252,7 @@ module idu_queue #(
       logic [NUM_ENGINES-1:0] hit;
 
       for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_hit
-        assign hit[e] = completion_valid[e] & (entry_source[i][s] == completion_region[e]);
+        assign hit[e] = completion_valid[i % 2][e] & (entry_source[i][s] == completion_region[i % 2][e]);
       end
 
       assign entry_wake[i][s] = |hit;
@@ -234,7 +279,9 @@ module idu_queue #(
   // Age select and credits
   // ==========================================================================
 
-  logic select_any;
+  logic                      select_any;
+  logic [QUEUE_ENTRIES-1:0]  entry_bank_grant;
+  logic [QUEUE_ENTRIES-1:0]  entry_oldest;
 
   idu_age_matrix #(
     .ENTRIES (QUEUE_ENTRIES)
@@ -243,8 +290,11 @@ module idu_queue #(
     .rst         (rst),
     .write       (entry_write),
     .write_first (entry_write_first),
+    .valid       (entry_valid),
     .request     (entry_request),
-    .grant       (entry_grant)
+    .grant       (entry_grant),
+    .bank_grant  (entry_bank_grant),
+    .oldest      (entry_oldest)
   );
 
   assign select_any = |entry_request;
@@ -255,7 +305,7 @@ module idu_queue #(
     .clk       (clk),
     .rst       (rst),
     .take      (select_any),
-    .give      (completion_valid[ENGINE]),
+    .give      (completion_valid[0][ENGINE]),
     .available (credit_available)
   );
 
@@ -263,10 +313,10 @@ module idu_queue #(
   // Entry valid and free space
   // ==========================================================================
 
-  logic [1:0]                    bank_grant;
   logic [1:0]                    bank_request;
   logic [1:0][ROW_BITS-1:0]      bank_read_row;
-  logic [1:0][BANK_ENTRIES-1:0]  bank_level_next;
+  logic [1:0]                    bank_sure_free;
+  logic [1:0]                    bank_space;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,23 +329,23 @@ module idu_queue #(
   for (genvar b = 0; b < 2; b++) begin : g_bank_space
     logic [BANK_ENTRIES-1:0] grant_in_bank;
     logic [BANK_ENTRIES-1:0] request_in_bank;
+    logic [BANK_ENTRIES-1:0] oldest_ready;
     logic [ROW_BITS-1:0]     read_row;
-    logic [BANK_ENTRIES-1:0] level;
-    logic [BANK_ENTRIES-1:0] level_next;
-    logic                    take_entry;
-    logic                    give_entry;
+    logic                    sure_free;
+    logic                    space_without_write;
+    logic                    space_with_write;
 
     for (genvar k = 0; k < BANK_ENTRIES; k++) begin : g_member
-      assign grant_in_bank[k]   = entry_grant[2 * k + b];
+      assign grant_in_bank[k]   = entry_bank_grant[2 * k + b];
       assign request_in_bank[k] = entry_request[2 * k + b];
+      assign oldest_ready[k]    = entry_oldest[2 * k + b] & (&entry_ready[2 * k + b]);
     end
 
-    assign bank_grant[b]   = |grant_in_bank;
     assign bank_request[b] = |request_in_bank;
 
-    // Read row of the granted entry
-    // The read enable uses any request of the bank, which comes earlier than
-    // the grant. A bank without the grant then reads a row that is not used.
+    // Read row of the oldest request in the bank
+    // Each bank reads its own oldest request, which needs no comparison with
+    // the other bank, and the issue stage keeps the bank of the queue's grant.
     always_comb begin
       read_row = '0;
       for (int k = 0; k < BANK_ENTRIES; k++) begin
@@ -305,31 +355,30 @@ module idu_queue #(
 
     assign bank_read_row[b] = read_row;
 
-    // Free level, a thermometer code
-    // Bit k is set while the bank has more than k free entries. The late
-    // grant then only steers a shift by one place, with no carry chain.
-    assign take_entry = bank_write[b] & ~bank_grant[b];
-    assign give_entry = bank_grant[b] & ~bank_write[b];
-    assign level_next = take_entry ? (level >> 1) : give_entry ? {level[BANK_ENTRIES-2:0], 1'b1} : level;
+    // Sure free of this edge
+    // The oldest valid entry is selected whenever its stored ready bits are
+    // all set and a credit is left, so its bank frees an entry at this edge.
+    // This needs flops only and keeps the count exact while the queue drains
+    // in order.
+    assign sure_free = credit_available & (|oldest_ready);
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        level <= '1;
-      end else begin
-        level <= level_next;
-      end
-    end
+    assign bank_sure_free[b] = sure_free;
 
-    assign bank_level[b]      = level;
-    assign bank_level_next[b] = level_next;
+    // Space after this edge's writes
+    assign space_without_write = sure_free ? (bank_free[b] >= COUNT_BITS'(SPACE_NEEDED - 1)) : (bank_free[b] >= COUNT_BITS'(SPACE_NEEDED));
+    assign space_with_write    = sure_free ? (bank_free[b] >= COUNT_BITS'(SPACE_NEEDED)) : (bank_free[b] >= COUNT_BITS'(SPACE_NEEDED + 1));
+    assign bank_space[b]       = bank_write[b] ? space_with_write : space_without_write;
   end
 
-  // Space after this edge
+  // Space flag
+  // Other frees of this edge are left out, so space_ok waits for no select.
+  // It then counts at most one entry per bank too few, which only holds
+  // rename a cycle longer.
   always_ff @(posedge clk) begin
     if (rst) begin
       space_ok <= 1'b1;
     end else begin
-      space_ok <= bank_level_next[0][SPACE_NEEDED-1] & bank_level_next[1][SPACE_NEEDED-1];
+      space_ok <= &bank_space;
     end
   end
 
@@ -431,6 +480,10 @@ module idu_queue #(
         else $error("queue %0d wrote a full even bank", ENGINE);
       assert (!bank_write[1] || (bank_slot[1] != '0))
         else $error("queue %0d wrote a full odd bank", ENGINE);
+      assert ((entry_grant & ~entry_bank_grant) == '0)
+        else $error("queue %0d read a row other than its grant", ENGINE);
+      assert (!(|bank_sure_free) || ((entry_grant & entry_oldest) != '0))
+        else $error("queue %0d counted a free that did not happen", ENGINE);
     end
   end
 
