@@ -130,6 +130,8 @@ set place_density               0.62
 set place_timing_driven         0
 set place_keep_resize_overflow  0.0
 set place_repair_timing         1
-set place_setup_margin          0
+# Repair to 35 ps beyond zero, about what the tree and routing cost, because
+# area recovery otherwise stretches every deep path back to zero slack.
+set place_setup_margin          35
 set place_repair_passes         200
 set scan_chains_core            8

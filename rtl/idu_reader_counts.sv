@@ -53,10 +53,14 @@ module idu_reader_counts (
     end
   end
 
-  // Count update with a signed delta
+  // Count update
+  // The change is -2 to +2, so the count is updated by flipping bits rather
+  // than by an adder. A step of two, or a step of one that carries or
+  // borrows out of bit 0, moves bits 7 to 1 by one, which flips each bit
+  // whose lower bits from bit 1 up are all ones or all zeros. Those runs
+  // come from the count alone, ahead of the late decoded hits.
   logic [255:0][1:0] increment_hit;
   logic [255:0][1:0] decrement_hit;
-  logic [255:0][2:0] delta;
 
   for (genvar region = 0; region < 256; region++) begin : g_region
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -68,23 +72,57 @@ module idu_reader_counts (
                                          | decrement_decoded[lane][2][region];
     end
 
-    assign delta[region]      = 3'(increment_hit[region][0])
-                              + 3'(increment_hit[region][1])
-                              - 3'(decrement_hit[region][0])
-                              - 3'(decrement_hit[region][1]);
-    assign count_next[region] = count[region] + {{5{delta[region][2]}}, delta[region]};
+    logic       up_two;
+    logic       up_one;
+    logic       down_one;
+    logic       down_two;
+    logic       upper_up;
+    logic       upper_down;
+    logic [7:1] ones_run;
+    logic [7:1] zeros_run;
+    logic [7:0] flip;
+
+    assign up_two   = (&increment_hit[region]) & ~(|decrement_hit[region]);
+    assign down_two = (&decrement_hit[region]) & ~(|increment_hit[region]);
+    assign up_one   = ((^increment_hit[region]) & ~(|decrement_hit[region]))
+                    | ((&increment_hit[region]) & (^decrement_hit[region]));
+    assign down_one = ((^decrement_hit[region]) & ~(|increment_hit[region]))
+                    | ((&decrement_hit[region]) & (^increment_hit[region]));
+
+    assign ones_run[1]  = 1'b1;
+    assign zeros_run[1] = 1'b1;
+
+    for (genvar bit_index = 2; bit_index < 8; bit_index++) begin : g_run
+      assign ones_run[bit_index]  = ones_run[bit_index - 1] & count[region][bit_index - 1];
+      assign zeros_run[bit_index] = zeros_run[bit_index - 1] & ~count[region][bit_index - 1];
+    end
+
+    assign upper_up   = up_two | (up_one & count[region][0]);
+    assign upper_down = down_two | (down_one & ~count[region][0]);
+    assign flip[0]    = up_one | down_one;
+    assign flip[7:1]  = ({7{upper_up}} & ones_run) | ({7{upper_down}} & zeros_run);
+
+    assign count_next[region] = count[region] ^ flip;
     assign zero[region]       = (count[region] == 8'd0);
 
 `ifndef SYNTHESIS
-    // Count range
+    // Count range and update
     int count_after;
 
-    assign count_after = int'(count[region]) + int'(signed'(delta[region]));
+    assign count_after = int'(count[region])
+                       + int'(increment_hit[region][0])
+                       + int'(increment_hit[region][1])
+                       - int'(decrement_hit[region][0])
+                       - int'(decrement_hit[region][1]);
 
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (count_after >= 0 && count_after <= 128)
           else $error("reader count of region %0d leaves 0..128 (%0d)", region, count_after);
+        if (count_after >= 0 && count_after <= 128) begin
+          assert (int'(count_next[region]) == count_after)
+            else $error("reader count of region %0d updated to %0d, not %0d", region, count_next[region], count_after);
+        end
       end
     end
 `endif

@@ -64,10 +64,11 @@ module idu_region_state (
   // Free condition
   // A region in the allocation register or being allocated is never dead,
   // because its dead flag was cleared when it entered the free vector, so
-  // the condition needs no decode of those regions.
+  // the condition needs no decode of those regions. For the same reason a
+  // free region is never dead, and the free flag is left out.
   logic [255:0] enter;
 
-  assign enter = dead & retired & reader_zero & ~free;
+  assign enter = dead & retired & reader_zero;
 
   // Flag update
   always_ff @(posedge clk) begin
@@ -151,6 +152,8 @@ module idu_region_state (
         else $error("one region allocated twice in a pair");
       assert ((owned & free) == '0)
         else $error("a region is both owned and free");
+      assert ((dead & free) == '0)
+        else $error("a region is both dead and free");
     end
   end
 `endif

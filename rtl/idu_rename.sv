@@ -78,8 +78,6 @@ module idu_rename
   logic [1:0]           ren2_old_own;
   logic [1:0][2:0]      ren2_source_used;
 
-  logic [1:0][2:0]      dsp_ready_early;
-
   // ==========================================================================
   // Hold
   // ==========================================================================
@@ -87,21 +85,33 @@ module idu_rename
   // Regions still claimed by the pairs in REN1 and REN2 are taken off the
   // free count, and every new pair is assumed to need two regions, so the
   // allocation register is always full enough when a pair reaches REN2.
+  // The claims are counted into their own flops a cycle ahead, because the
+  // stage valid bits carry a large load and ren_hold crosses the die.
   logic       engine_blocked;
   logic [2:0] regions_claimed;
+  logic [1:0] rows_claimed;
   logic       regions_short;
   logic [7:0] rob_claimed;
   logic       rob_short;
   logic [1:0] accept;
 
-  assign engine_blocked  = (dec_valid[0] & ~space_ok[dec_op0.engine])
-                         | (dec_valid[1] & ~space_ok[dec_op1.engine]);
-  assign regions_claimed = 3'(ren1_valid[0]) + 3'(ren1_valid[1]) + 3'(ren2_valid[0]) + 3'(ren2_valid[1]);
-  assign regions_short   = free_count < 9'(regions_claimed) + 9'd2;
-  assign rob_claimed     = 8'(rob_occupied) + 8'(|ren1_valid) + 8'(|ren2_valid);
-  assign rob_short       = rob_claimed > 8'd63;
-  assign ren_hold        = engine_blocked | regions_short | rob_short;
-  assign accept          = dec_valid & {2{~ren_hold}};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      regions_claimed <= '0;
+      rows_claimed    <= '0;
+    end else begin
+      regions_claimed <= 3'(accept[0]) + 3'(accept[1]) + 3'(ren1_valid[0]) + 3'(ren1_valid[1]);
+      rows_claimed    <= 2'(|accept) + 2'(|ren1_valid);
+    end
+  end
+
+  assign engine_blocked = (dec_valid[0] & ~space_ok[dec_op0.engine])
+                        | (dec_valid[1] & ~space_ok[dec_op1.engine]);
+  assign regions_short  = free_count < 9'(regions_claimed) + 9'd2;
+  assign rob_claimed    = 8'(rob_occupied) + 8'(rows_claimed);
+  assign rob_short      = rob_claimed > 8'd63;
+  assign ren_hold       = engine_blocked | regions_short | rob_short;
+  assign accept         = dec_valid & {2{~ren_hold}};
 
   // ==========================================================================
   // REN1: map read with forwarding
@@ -129,11 +139,36 @@ module idu_rename
     ren1_op[1] <= dec_op1;
   end
 
+  // Writers in REN2, one copy for forwarding and one for the map
+  (* keep *) logic [1:0] forward_valid;
+  (* keep *) logic [1:0] map_write;
+
+  // The keep attribute sits on the flops as well as the nets, because
+  // synthesis merges flops of equal inputs otherwise.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_valid <= '0;
+    end else begin
+      forward_valid <= ren1_valid & {ren1_op[1].has_dst, ren1_op[0].has_dst};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_write <= '0;
+    end else begin
+      map_write <= ren1_valid & {ren1_op[1].has_dst, ren1_op[0].has_dst};
+    end
+  end
+
   // Regions given to the pair in REN2
+  // Lane 1 is valid only together with lane 0, so each lane takes its own
+  // slot and the region lines carry no multiplexer.
   logic [1:0][7:0] ren2_region;
 
-  assign ren2_region[0] = slot_region[0];
-  assign ren2_region[1] = ren2_valid[0] ? slot_region[1] : slot_region[0];
+  assign ren2_region = slot_region;
 
   // Lookups, fields 0 to 2 are sources and field 3 the destination
   // The youngest writer wins: the older operation of the own pair, then lane
@@ -159,8 +194,8 @@ module idu_rename
       logic       from_ren2_lane1;
 
       assign logical         = ren1_logical[lane][field];
-      assign from_ren2_lane0 = ren2_valid[0] & ren2_has_dst[0] & (ren2_dst[0] == logical);
-      assign from_ren2_lane1 = ren2_valid[1] & ren2_has_dst[1] & (ren2_dst[1] == logical);
+      assign from_ren2_lane0 = forward_valid[0] & (ren2_dst[0] == logical);
+      assign from_ren2_lane1 = forward_valid[1] & (ren2_dst[1] == logical);
 
       assign ren1_region[lane][field] = from_ren2_lane1 ? ren2_region[1]
                                       : from_ren2_lane0 ? ren2_region[0]
@@ -195,6 +230,16 @@ module idu_rename
     end
   end
 
+  // DSP register clock
+  logic dsp_clk;
+
+  idu_clock_gate u_dsp_gate (
+    .clk         (clk),
+    .enable      (|ren2_valid),
+    .test_enable (test_enable),
+    .gated_clk   (dsp_clk)
+  );
+
   // Final regions
   logic [1:0][2:0][7:0] ren2_source_final;
   logic [1:0][7:0]      ren2_old_final;
@@ -224,10 +269,7 @@ module idu_rename
   end
 
   // Map write, lane 1 last
-  logic       map_clk;
-  logic [1:0] map_write;
-
-  assign map_write = ren2_valid & ren2_has_dst;
+  logic map_clk;
 
   idu_clock_gate u_map_gate (
     .clk         (clk),
@@ -248,12 +290,36 @@ module idu_rename
     end
   end
 
-  // Reader counts
-  logic [1:0][2:0] increment_mask;
-  logic [1:0][2:0] decrement_mask;
+  // Reader increments and dead marks, applied at the end of DSP
+  // Both move together. A dead mark applied ahead of the increments of its
+  // own pair would let an old region that the pair reads free early. The
+  // registers are kept apart from the dispatch copies, which cross the die.
+  (* keep *) logic [1:0][2:0]      increment_mask;
+  (* keep *) logic [1:0][2:0][7:0] increment_region;
+  (* keep *) logic [1:0]           kill_valid;
+  (* keep *) logic [1:0][7:0]      kill_region;
+  logic [1:0][2:0]                 decrement_mask;
 
-  assign increment_mask[0] = ren2_source_used[0] & {3{ren2_valid[0]}};
-  assign increment_mask[1] = ren2_source_used[1] & {3{ren2_valid[1]}};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      increment_mask <= '0;
+      kill_valid     <= '0;
+    end else begin
+      increment_mask[0] <= ren2_source_used[0] & {3{ren2_valid[0]}};
+      increment_mask[1] <= ren2_source_used[1] & {3{ren2_valid[1]}};
+      kill_valid        <= ren2_valid & ren2_has_dst;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge dsp_clk) begin
+    increment_region <= ren2_source_final;
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    kill_region <= ren2_old_final;
+  end
+
   assign decrement_mask[0] = retire_mask[0] & {3{retire_valid[0]}};
   assign decrement_mask[1] = retire_mask[1] & {3{retire_valid[1]}};
 
@@ -262,7 +328,7 @@ module idu_rename
     .rst              (rst),
     .test_enable      (test_enable),
     .increment_mask   (increment_mask),
-    .increment_region (ren2_source_final),
+    .increment_region (increment_region),
     .decrement_mask   (decrement_mask),
     .decrement_region (retire_source),
     .zero             (reader_zero)
@@ -278,7 +344,8 @@ module idu_rename
   logic [1:0]        consumed;
   logic [1:0]        available;
   logic [1:0]        remaining;
-  logic [1:0]        take_enable;
+  logic [1:0]        remaining_next;
+  logic [1:0]        slot_valid_next;
 
   idu_free_pick u_free_pick (
     .free        (free),
@@ -287,22 +354,67 @@ module idu_rename
     .pick_onehot (pick_onehot)
   );
 
-  assign consumed    = 2'(ren2_valid[0]) + 2'(ren2_valid[1]);
-  assign available   = 2'(slot_valid[0]) + 2'(slot_valid[1]);
-  assign remaining   = available - consumed;
-  assign take_enable = {remaining == 2'd0, remaining != 2'd2};
-  assign take        = (pick_onehot[0] & {256{take_enable[0]}}) | (pick_onehot[1] & {256{take_enable[1]}});
+  assign consumed  = 2'(ren2_valid[0]) + 2'(ren2_valid[1]);
+  assign available = 2'(slot_valid[0]) + 2'(slot_valid[1]);
 
+  always_comb begin
+    case (remaining)
+      2'd2:    slot_valid_next = 2'b11;
+      2'd1:    slot_valid_next = {pick_valid[0], 1'b1};
+      default: slot_valid_next = pick_valid;
+    endcase
+  end
+
+  // Slots left after this edge for none, one or two picks
+  // The pick flags come late from the tree, so every outcome is formed from
+  // flops and the flags select among them last.
+  logic [2:0][1:0] remaining_if;
+  logic [2:0][1:0] kept_if;
+
+  for (genvar picks = 0; picks < 3; picks++) begin : g_outcome
+    logic [2:0] held;
+
+    assign held                = (3'(remaining) + 3'(picks) > 3'd2) ? 3'd2 : 3'(remaining) + 3'(picks);
+    assign remaining_if[picks] = 2'(held - 3'(ren1_valid[0]) - 3'(ren1_valid[1]));
+    assign kept_if[picks]      = {remaining_if[picks] != 2'd0, remaining_if[picks] == 2'd2};
+  end
+
+  assign remaining_next = pick_valid[1] ? remaining_if[2]
+                        : pick_valid[0] ? remaining_if[1]
+                                        : remaining_if[0];
+
+  // Slots left after this cycle's pair, registered a cycle ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
+      remaining  <= '0;
     end else begin
-      case (remaining)
-        2'd2:    slot_valid <= 2'b11;
-        2'd1:    slot_valid <= {pick_valid[0], 1'b1};
-        default: slot_valid <= pick_valid;
-      endcase
+      slot_valid <= slot_valid_next;
+      remaining  <= remaining_next;
     end
+  end
+
+  // Picked bits leave the free vector
+  // A pick is taken unless its slot stays filled. These flags close the loop
+  // from the free vector through the pick back to itself, so they come from
+  // flops, one copy for each group of 16 regions to keep the load of each
+  // flop small.
+  (* keep *) logic [15:0][1:0] slot_kept;
+
+  for (genvar group = 0; group < 16; group++) begin : g_take
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_kept[group] <= '0;
+      end else begin
+        slot_kept[group] <= pick_valid[1] ? kept_if[2]
+                          : pick_valid[0] ? kept_if[1]
+                                          : kept_if[0];
+      end
+    end
+
+    assign take[16 * group +: 16] = (pick_onehot[0][16 * group +: 16] & {16{~slot_kept[group][0]}})
+                                  | (pick_onehot[1][16 * group +: 16] & {16{~slot_kept[group][1]}});
   end
 
   always_ff @(posedge clk) begin
@@ -321,10 +433,6 @@ module idu_rename
   end
 
   // Region flags
-  logic [1:0] kill_valid;
-
-  assign kill_valid = ren2_valid & ren2_has_dst;
-
   idu_region_state u_region_state (
     .clk             (clk),
     .rst             (rst),
@@ -332,7 +440,7 @@ module idu_rename
     .allocate_region (ren2_region),
     .allocate_tag    (~ren2_has_dst),
     .kill_valid      (kill_valid),
-    .kill_region     (ren2_old_final),
+    .kill_region     (kill_region),
     .retire_valid    (retire_valid),
     .retire_region   (retire_destination),
     .complete_valid  (completion_valid),
@@ -378,7 +486,9 @@ module idu_rename
   // Source ready before dispatch
   // The lookup covers the ready vector and the completions that set it at
   // this edge. An own-pair source is never ready, because its region may
-  // still carry the flag of its previous use.
+  // still carry the flag of its previous use. A completion registered at the
+  // end of REN2 is left to the queue, which matches its own registered copy
+  // at dispatch, so the dispatch bus leaves straight from flops.
   logic [1:0][2:0] ren2_ready;
 
   function automatic logic completed(logic [3:0] valid, logic [3:0][7:0] region, logic [7:0] source);
@@ -401,15 +511,6 @@ module idu_rename
   // DSP: dispatch register
   // ==========================================================================
 
-  logic dsp_clk;
-
-  idu_clock_gate u_dsp_gate (
-    .clk         (clk),
-    .enable      (|ren2_valid),
-    .test_enable (test_enable),
-    .gated_clk   (dsp_clk)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
       dsp_valid <= '0;
@@ -418,7 +519,9 @@ module idu_rename
     end
   end
 
+  // Kept apart from the increment copy of the source regions
   for (genvar lane = 0; lane < 2; lane++) begin : g_dsp
+    (* keep *)
     always_ff @(posedge dsp_clk) begin
       dsp_engine[lane]             <= ren2_engine[lane];
       dsp_payload[lane].has_dst    <= ren2_has_dst[lane];
@@ -426,13 +529,7 @@ module idu_rename
       dsp_payload[lane].func       <= ren2_func[lane];
       dsp_payload[lane].dst_region <= ren2_region[lane];
       dsp_src_region[lane]         <= ren2_source_final[lane];
-      dsp_ready_early[lane]        <= ren2_ready[lane];
-    end
-
-    // Completions registered in this cycle
-    for (genvar source = 0; source < 3; source++) begin : g_source
-      assign dsp_src_ready[lane][source] = dsp_ready_early[lane][source]
-                                         | completed(completion_valid, completion_region, dsp_src_region[lane][source]);
+      dsp_src_ready[lane]          <= ren2_ready[lane];
     end
   end
 
@@ -459,6 +556,24 @@ module idu_rename
       end
       assert (consumed <= available)
         else $error("pair in REN2 without regions in the allocation register");
+      assert (remaining_next == 2'(slot_valid_next[0]) + 2'(slot_valid_next[1]) - 2'(ren1_valid[0]) - 2'(ren1_valid[1]))
+        else $error("slot count after this edge differs");
+      assert (!(pick_valid[1] && !pick_valid[0]))
+        else $error("second pick without the first");
+      assert (remaining == available - consumed)
+        else $error("registered slot count %0d differs from %0d", remaining, available - consumed);
+      assert (!(ren2_valid[1] && !ren2_valid[0]))
+        else $error("lane 1 in REN2 without lane 0");
+      assert (forward_valid == (ren2_valid & ren2_has_dst) && map_write == forward_valid)
+        else $error("REN2 writer copies differ");
+      assert (regions_claimed == 3'(ren1_valid[0]) + 3'(ren1_valid[1]) + 3'(ren2_valid[0]) + 3'(ren2_valid[1]))
+        else $error("registered region claims differ");
+      assert (rows_claimed == 2'(|ren1_valid) + 2'(|ren2_valid))
+        else $error("registered row claims differ");
+      for (int group = 0; group < 16; group++) begin
+        assert (slot_kept[group] == {remaining != 2'd0, remaining == 2'd2})
+          else $error("slot flag copy %0d differs", group);
+      end
       assert (int'(free_count) + int'(entered_count) + int'(u_region_state.group_sum) == $countones(free) + int'(available))
         else $error("free count %0d inconsistent with %0d free and %0d held", free_count, $countones(free), available);
     end

@@ -39,6 +39,8 @@ module idu_rob (
   logic [1:0][7:0]      head_destination;
   logic [1:0][2:0][7:0] head_source;
   logic [1:0][2:0]      head_mask;
+  logic [1:0][15:0]     head_high;
+  logic [1:0][15:0]     head_low;
 
   // Row read one ahead of the head
   logic             ahead_ok;
@@ -56,22 +58,39 @@ module idu_rob (
                                write_present[lane]};
   end
 
+  // Ready flags of the head destinations
+  // The destinations are also held as two one-hot halves, so the ready
+  // lookup is a plain AND-OR without a wide multiplexer on its select.
+  logic [1:0] head_ready;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lookup
+    logic [15:0] group_ready;
+
+    for (genvar group = 0; group < 16; group++) begin : g_group
+      assign group_ready[group] = head_high[lane][group] & (|(head_low[lane] & ready[16 * group +: 16]));
+    end
+
+    assign head_ready[lane] = |group_ready;
+  end
+
   // Retire decision
   logic retire_first;
   logic retire_second;
   logic first_clear;
   logic advance;
 
-  assign retire_first  = head_valid & head_present[0] & ~head_done[0] & ready[head_destination[0]];
+  assign retire_first  = head_valid & head_present[0] & ~head_done[0] & head_ready[0];
   assign first_clear   = ~head_present[0] | head_done[0] | retire_first;
-  assign retire_second = head_valid & first_clear & head_present[1] & ~head_done[1] & ready[head_destination[1]];
+  assign retire_second = head_valid & first_clear & head_present[1] & ~head_done[1] & head_ready[1];
   assign advance       = head_valid & first_clear & (~head_present[1] | head_done[1] | retire_second);
 
   // Head load
   // The macro returns the old row when a row is read and written on one edge,
   // so a row read counts only if it was written at an earlier edge. A row
   // written while it becomes the head is taken from the write port instead.
-  logic [6:0] remaining;
+  // The retire decision arrives late, so every term is formed for both of its
+  // values and selected by it last.
+  logic       none_left;
   logic       ahead_is_head;
   logic       ahead_is_next;
   logic       ahead_match;
@@ -79,20 +98,43 @@ module idu_rob (
   logic       load_ahead;
   logic       head_load;
 
-  assign remaining     = occupied - 7'(advance);
+  assign none_left     = advance ? (occupied == 7'd1) : (occupied == 7'd0);
   assign ahead_is_head = (ahead_row == head_row);
   assign ahead_is_next = (ahead_row == head_row + 6'd1);
   assign ahead_match   = ahead_ok & (advance ? ahead_is_next : ahead_is_head);
-  assign load_forward  = (remaining == 7'd0) & write_valid;
-  assign load_ahead    = (remaining != 7'd0) & (advance | ~head_valid) & ahead_match;
+  assign load_forward  = none_left & write_valid;
+  assign load_ahead    = ~none_left & (advance | ~head_valid) & ahead_match;
   assign head_load     = load_forward | load_ahead;
+
+  // Source of a head load
+  // Whenever the head loads, it takes the write port exactly when the buffer
+  // holds nothing beyond the head, so the source follows from flops and only
+  // the load enable waits for the retire decision.
+  logic head_from_write;
+
+  assign head_from_write = (occupied == 7'd0) | ((occupied == 7'd1) & head_valid);
 
   // Read-ahead address
   logic [5:0] read_row;
-  logic [5:0] read_distance;
+  logic       read_written;
+  logic [5:0] row_after_head;
+  logic [5:0] row_after_next;
 
-  assign read_distance = head_valid ? (advance ? 6'd2 : 6'd1) : 6'd0;
-  assign read_row      = head_row + read_distance;
+  assign row_after_head = head_row + 6'd1;
+  assign row_after_next = head_row + 6'd2;
+  assign read_row       = ~head_valid ? head_row
+                        : advance     ? row_after_next
+                                      : row_after_head;
+  assign read_written   = ~head_valid ? (occupied != 7'd0)
+                        : advance     ? (occupied > 7'd2)
+                                      : (occupied > 7'd1);
+
+  // Occupancy after this edge
+  logic [6:0] occupied_kept;
+  logic [6:0] occupied_next;
+
+  assign occupied_kept = occupied + 7'(write_valid);
+  assign occupied_next = advance ? (occupied_kept - 7'd1) : occupied_kept;
 
   // Macros, even and odd entries
   for (genvar lane = 0; lane < 2; lane++) begin : g_bank
@@ -120,9 +162,9 @@ module idu_rob (
     end else begin
       head_row  <= head_row + 6'(advance);
       tail_row  <= tail_row + 6'(write_valid);
-      occupied  <= occupied + 7'(write_valid) - 7'(advance);
+      occupied  <= occupied_next;
       ahead_row <= read_row;
-      ahead_ok  <= (7'(read_distance) < occupied);
+      ahead_ok  <= read_written;
       if (advance || !head_valid) begin
         head_valid <= head_load;
         head_done  <= '0;
@@ -143,18 +185,23 @@ module idu_rob (
   );
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_head
+    logic [7:0] destination;
+
+    assign destination = head_from_write ? write_destination[lane] : ahead_data[lane][DEST_LOW +: 8];
+
     always_ff @(posedge head_clk) begin
-      if (load_forward) begin
-        head_present[lane]     <= write_present[lane];
-        head_destination[lane] <= write_destination[lane];
-        head_source[lane]      <= write_source[lane];
-        head_mask[lane]        <= write_mask[lane];
+      if (head_from_write) begin
+        head_present[lane] <= write_present[lane];
+        head_source[lane]  <= write_source[lane];
+        head_mask[lane]    <= write_mask[lane];
       end else begin
-        head_present[lane]     <= ahead_data[lane][PRESENT_BIT];
-        head_destination[lane] <= ahead_data[lane][DEST_LOW +: 8];
-        head_source[lane]      <= ahead_data[lane][SOURCE_LOW +: 24];
-        head_mask[lane]        <= ahead_data[lane][MASK_LOW +: 3];
+        head_present[lane] <= ahead_data[lane][PRESENT_BIT];
+        head_source[lane]  <= ahead_data[lane][SOURCE_LOW +: 24];
+        head_mask[lane]    <= ahead_data[lane][MASK_LOW +: 3];
       end
+      head_destination[lane] <= destination;
+      head_high[lane]        <= 16'd1 << destination[7:4];
+      head_low[lane]         <= 16'd1 << destination[3:0];
     end
   end
 
@@ -204,6 +251,18 @@ module idu_rob (
       end
       assert (!(write_valid && occupied == 7'd64))
         else $error("reorder buffer written while full");
+      if (head_load) begin
+        assert (head_from_write == load_forward)
+          else $error("head load source differs from the forwarding condition");
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (head_valid) begin
+          assert (head_high[lane] == (16'd1 << head_destination[lane][7:4]) && head_low[lane] == (16'd1 << head_destination[lane][3:0]))
+            else $error("head destination halves of lane %0d differ from %0d", lane, head_destination[lane]);
+          assert (head_ready[lane] == ready[head_destination[lane]])
+            else $error("head ready lookup of lane %0d differs", lane);
+        end
+      end
     end
   end
 `endif
