@@ -311,7 +311,8 @@ address or resource, or states that their order is free.
        after its owner has completed and retired.
    * - Two writes to one buffer in one pair
      - The younger operation's old region is the older operation's new
-       region and is marked dead, overriding the clear of the same cycle.
+       region and is marked dead one cycle after the allocation clears
+       the flag, so the mark stands.
        The map ends at the younger operation's region, and the older region
        is freed after the older operation retires and its readers are done.
    * - An operation reading and writing one buffer

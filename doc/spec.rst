@@ -59,8 +59,8 @@ Stage    Cycle  Work
 IN       1      Pair registered at the north edge and written to the instruction buffer
 DEC      2      Each decoder forms one operation, or a sequence-table read starts
 REN1     3      Map read for six sources and two destinations, with forwarding
-REN2     4      Two regions taken from the allocation register, map, reader counts, flags and reorder buffer written
-DSP      5      Queue entries written, ready bits from the ready vector and this cycle's registered completions
+REN2     4      Two regions taken from the allocation register, map, ready and retired flags and reorder buffer written
+DSP      5      Queue entries written, ready bits from the ready vector and the queue's registered completions; reader counts and dead marks applied
 SEL      6      Wakeup, tag compare, age select and credit check, payload read address
 PAY      7      Payload macro read into the issue register
 Port     8      ``iss_E_valid`` high with ``iss_E_op``
@@ -198,8 +198,11 @@ completion tag, which is marked dead at once. Allocation clears the region's
 ready and retired flags. It also clears the dead flag, except for a tag.
 
 The reader count of each distinct source region of an operation is incremented
-once in REN2. A count therefore never exceeds the 128 operations in flight,
-and 8 bits hold it.
+once. A count therefore never exceeds the 128 operations in flight, and 8 bits
+hold it. The increments and the dead marks of a pair are registered at the end
+of REN2 and applied together at the end of DSP. Because both move by the same
+cycle, no region can meet the free condition between a reader's rename and
+its increment.
 
 5.3 Allocation register
 -----------------------
@@ -240,8 +243,9 @@ safeguard.
 
 When both operations of a pair write the same logical buffer, the younger
 operation's old region is the older operation's new region. The younger
-operation marks it dead, and that mark overrides the clear from the older
-operation's allocation in the same cycle. The region is then freed once the
+operation marks it dead, and that mark lands at the end of DSP, after the
+older operation's allocation has cleared the flag at the end of REN2, so the
+mark stands. The region is then freed once the
 older operation has retired and its readers are done. Without this rule each
 such pair would hold one region forever, and rename would stop after about 191
 such pairs.
