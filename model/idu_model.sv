@@ -60,6 +60,7 @@ package idu_model;
     int           pair_op_count [$];
     int           accepted_pairs;
     int           func_index [longint];
+    int           unissued [NUM_ENGINES][$];
     int           last_writer [NUM_LOGICAL];
     int           reset_overwriter [NUM_LOGICAL];
     int           reset_last_reader [NUM_LOGICAL];
@@ -72,6 +73,7 @@ package idu_model;
     longint       first_accept_cycle;
     longint       last_issue_cycle;
     longint       exact_checked;
+    longint       order_checked;
     string        name;
 
     function new(string label);
@@ -84,6 +86,7 @@ package idu_model;
       first_accept_cycle = -1;
       last_issue_cycle   = -1;
       exact_checked      = 0;
+      order_checked      = 0;
       for (int b = 0; b < NUM_LOGICAL; b++) begin
         last_writer[b]       = -1;
         reset_overwriter[b]  = -1;
@@ -121,11 +124,14 @@ package idu_model;
       operation.src[2]    = int'(row.src2);
       operation.func      = longint'(row.func);
 
-      if (func_index.exists(operation.func)) begin
-        $display("BENCH FAIL bench: function field %0h used twice in one program", operation.func);
+      // A function field names one operation in flight; it may come back
+      // once its earlier operation has completed (a sequence-table row used again)
+      if (func_index.exists(operation.func) && !operations[func_index[operation.func]].completed) begin
+        $display("BENCH FAIL bench: function field %0h used twice in flight", operation.func);
         errors++;
       end
       func_index[operation.func] = index;
+      unissued[operation.engine].push_back(index);
 
       // Sources see the mapping before their own destination
       for (int j = 0; j < operation.src_count; j++) begin
@@ -323,6 +329,36 @@ package idu_model;
         if (region[j] != expected) begin
           fail($sformatf("cycle %0d: op %0d source %0d (buffer %0d) is region %0d, expected %0d",
                          cycle, operation.index, j, operation.src[j], region[j], expected));
+        end
+      end
+
+      // Oldest first: an older operation of this queue that was ready in the
+      // select cycle (two cycles ago) must have been selected instead
+      foreach (unissued[operation.engine][k]) begin
+        idu_operation older;
+        bit           ready;
+        if (unissued[operation.engine][k] >= operation.index) begin
+          break;
+        end
+        older = operations[unissued[operation.engine][k]];
+        ready = 1;
+        for (int j = 0; j < older.src_count; j++) begin
+          producer = older.producer[j];
+          if (producer >= 0 && (!operations[producer].completed || operations[producer].complete_cycle > cycle - 3)) begin
+            ready = 0;
+          end
+        end
+        order_checked++;
+        if (ready) begin
+          fail($sformatf("cycle %0d: op %0d issued on engine %0d while older op %0d of its queue was ready",
+                         cycle, operation.index, operation.engine, older.index));
+          break;
+        end
+      end
+      foreach (unissued[operation.engine][k]) begin
+        if (unissued[operation.engine][k] == operation.index) begin
+          unissued[operation.engine].delete(k);
+          break;
         end
       end
 

@@ -32,6 +32,10 @@ module idu_port_checker (
   bit core_started;
   bit reg_started;
 
+  // Read data and acknowledge at the previous reg_clk edge
+  logic [31:0] rdata_before;
+  logic        ack_before;
+
   initial begin
     core_low      = 0;
     core_high     = 0;
@@ -41,6 +45,8 @@ module idu_port_checker (
     reg_last_low  = 0;
     core_started  = 0;
     reg_started   = 0;
+    rdata_before  = '0;
+    ack_before    = 1'b0;
   end
 
   // Core clock domain
@@ -114,6 +120,13 @@ module idu_port_checker (
     if (held && reg_ack) begin
       bench_fail($sformatf("reg_ack high %0d reg_clk edges into a register reset", reg_low));
     end
+
+    // reg_rdata changes only as reg_ack rises
+    if (reg_started && reg_high > 4 && reg_rdata !== rdata_before && !(reg_ack && !ack_before)) begin
+      bench_fail($sformatf("reg_rdata changed from %h to %h without a rise of reg_ack", rdata_before, reg_rdata));
+    end
+    rdata_before = reg_rdata;
+    ack_before   = reg_ack;
   end
 
   // Concurrent forms of the same rules

@@ -51,11 +51,13 @@ package idu_tb_pkg;
   endfunction
 
   // Unique function field
+  // The serial number is multiplied by an odd constant, which maps 20-bit
+  // values one to one, so that every low bit of the field toggles.
   function automatic logic [FUNC_BITS-1:0] next_func();
     logic [FUNC_BITS-1:0] func;
     func_serial++;
     func        = FUNC_BITS'($urandom) << 20;
-    func[19:0]  = func_serial[19:0];
+    func[19:0]  = 20'(func_serial[19:0] * 20'h9e3b5);
     return func;
   endfunction
 

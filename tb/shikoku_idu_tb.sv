@@ -382,6 +382,59 @@ module shikoku_idu_tb;
     release_cycle[model.operations[index].func] = at;
   endfunction
 
+  // An engine that completes nothing takes exactly its 16 credits, then its
+  // queue fills and rename holds. Completions then come back one at a time,
+  // so each credit selects among a full queue of ready operations, and the
+  // scoreboard checks that the oldest goes first.
+  task automatic stall_engine(int engine, string what, bit check_hold = 0);
+    int          first;
+    int          issued;
+    longint      at;
+    logic [31:0] count_before;
+    logic [31:0] value;
+
+    first = model.operations.size();
+    for (int p = 0; p < 40; p++) begin
+      if (p % 5 == 2) begin
+        void'(push_pair(simple(make_op(engine, 1, 30 + p % 4, 0)), empty(0)));
+      end else if (p % 5 == 4) begin
+        void'(push_pair(empty(1), simple(make_op(engine, 0, 0, 1, 20 + p % 3))));
+      end else begin
+        void'(push_pair(simple(make_op(engine, 1, 30 + p % 4, 0)), simple(make_op(engine, 0, 0, 1, 20 + p % 3))));
+      end
+    end
+    for (int i = first; i < model.operations.size(); i++) begin
+      hold_op(i);
+    end
+    core_cycles(150);
+    issued = 0;
+    for (int i = first; i < model.operations.size(); i++) begin
+      issued += model.operations[i].issued;
+    end
+    if (issued != ENGINE_CREDITS) begin
+      bench_fail($sformatf("%s: %0d ops issued to engine %0d, which completes nothing, expected its %0d credits",
+                           what, issued, engine, ENGINE_CREDITS));
+    end
+
+    if (check_hold) begin
+      u_reg.read(HOLD_COUNT, count_before);
+      u_reg.expect_read(STATUS, 32'h2, 32'h3);
+      u_reg.read(HOLD_COUNT, value);
+      if (count_before == 0 || value <= count_before) begin
+        bench_fail($sformatf("HOLD_COUNT %0d then %0d while rename was held", count_before, value));
+      end
+    end
+
+    // Completions one to four cycles apart, in program order, with a pause
+    // after every sixth so that the queue refills at full rate
+    at = cycle + 1;
+    for (int i = first; i < model.operations.size(); i++) begin
+      release_op(i, at);
+      at += (i - first) % 6 == 5 ? 30 : longint'($urandom_range(4, 1));
+    end
+    drain(what);
+  endtask
+
   // ==========================================================================
   // Random programs
   // ==========================================================================
@@ -637,6 +690,38 @@ module shikoku_idu_tb;
     void'(push_pair(simple(make_op(ENGINE_ST, 0, 0, 2, 26, 28)), empty(0)));
     drain("two writes to one buffer");
 
+    // A full queue waiting on producers of all four engines: over four turns
+    // every entry and source slot waits on every completion bus, and the
+    // producers complete in a rotating order, some in the same cycle
+    for (int queue = 0; queue < NUM_ENGINES; queue++) begin
+      for (int turn = 0; turn < NUM_ENGINES; turn++) begin
+        int     producers [4];
+        longint at;
+
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+          void'(push_pair(simple(make_op(e, 1, 40 + e, 0)), empty(0)));
+          producers[e] = last_op();
+          hold_op(producers[e]);
+        end
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+          wait_issued(producers[e]);
+        end
+        for (int k = 0; k < 16; k += 2) begin
+          void'(push_pair(simple(make_op(queue, k % 4 != 3, 44 + k % 8, 3,
+                                         40 + (turn + k) % 4, 40 + (turn + k + 1) % 4, 40 + (turn + k + 2) % 4)),
+                          simple(make_op(queue, k % 4 != 2, 45 + k % 8, 3,
+                                         40 + (turn + k + 1) % 4, 40 + (turn + k + 2) % 4, 40 + (turn + k + 3) % 4))));
+        end
+        core_cycles(40);
+        at = cycle + 1;
+        for (int n = 0; n < NUM_ENGINES; n++) begin
+          release_op(producers[(queue + turn + n) % 4], at);
+          at += longint'($urandom_range(3, 0));
+        end
+        drain("full queue woken by every engine");
+      end
+    end
+
     check_idle("chain");
     check_counters("chain");
   endtask
@@ -676,6 +761,42 @@ module shikoku_idu_tb;
       drain($sformatf("random segment %0d", s), 60000);
     end
 
+    // Queue order: rounds of operations for one queue that wait on random
+    // subsets of six held producers, which complete in a random order. The
+    // rounds overlap, so entries of one round fill the slots freed by the
+    // last and age order differs from slot order.
+    for (int queue = 0; queue < NUM_ENGINES; queue++) begin
+      for (int round = 0; round < 6; round++) begin
+        int     producers [$];
+        longint at;
+
+        for (int j = 0; j < 6; j++) begin
+          void'(push_pair(simple(make_op(int'($urandom_range(NUM_ENGINES - 1, 0)), 1, 50 + j, 0)), empty(0)));
+          producers.push_back(last_op());
+          hold_op(last_op());
+        end
+        for (int k = 0; k < 14; k++) begin
+          template_t older;
+          older = make_op(queue, 1, 56 + k % 4, int'($urandom_range(3, 0)), 50 + int'($urandom_range(5, 0)),
+                          50 + int'($urandom_range(5, 0)), 50 + int'($urandom_range(5, 0)));
+          if ($urandom_range(2, 0) == 0) begin
+            void'(push_pair(simple(older), empty(0)));
+          end else begin
+            void'(push_pair(simple(older), simple(make_op(queue, 0, 0, int'($urandom_range(3, 0)), 50 + int'($urandom_range(5, 0)),
+                                                          50 + int'($urandom_range(5, 0)), 50 + int'($urandom_range(5, 0))))));
+          end
+        end
+        producers.shuffle();
+        at = cycle + 20 + longint'($urandom_range(20, 0));
+        for (int j = 0; j < 6; j++) begin
+          release_op(producers[j], at);
+          at += longint'($urandom_range(6, 0));
+        end
+        core_cycles(int'($urandom_range(40, 15)));
+      end
+      drain("queue order");
+    end
+
     // Every region in use at some point
     unused = 0;
     for (int r = 0; r < NUM_REGIONS; r++) begin
@@ -703,6 +824,10 @@ module shikoku_idu_tb;
     int        pair;
     int        index;
     int        next_row;
+    template_t base;
+    int        wave_first [$];
+    bit        writing;
+    int        writes;
 
     set_engines(2, 6, 0, 1);
     new_epoch("compound");
@@ -784,6 +909,78 @@ module shikoku_idu_tb;
       void'(push_pair(compound(440 + trial, 1), empty(0)));
       drain("row written during expansion");
     end
+
+    // Single-row expansions while table writes go on: a write to the bank of
+    // such a read in its cycle must delay the read. The writes carry
+    // SEQ_DATA_HI only, so every access commits a row of 448 to 479, and a
+    // wave of rows is used again once it has completed.
+    base = make_op(ENGINE_VEC, 1, 60, 1, 61);
+    u_reg.write(SEQ_ROW, 32'd448);
+    u_reg.write(SEQ_DATA_LO, base[31:0]);
+    writing = 1;
+    writes  = 0;
+    fork
+      begin
+        for (int wave = 0; wave < 16; wave++) begin
+          if (wave >= 2) begin
+            for (int i = wave_first[wave - 2]; i < wave_first[wave - 1]; i++) begin
+              while (!model.operations[i].completed) begin
+                @(posedge core_clk);
+              end
+            end
+          end
+          wave_first.push_back(model.operations.size());
+          for (int p = 0; p < 40; p++) begin
+            next_row = 200 + 80 * (wave % 2) + 2 * p;
+            void'(push_pair(compound(next_row + p % 2, 1), compound(next_row + 1 - p % 2, 1)));
+          end
+        end
+        drain("single-row expansions under table writes");
+        writing = 0;
+      end
+      begin
+        int        row;
+        template_t written;
+        row = 448;
+        while (writing) begin
+          if (row == 480) begin
+            row = 448;
+            u_reg.write(SEQ_ROW, 32'(row));
+          end
+          written             = base;
+          written[63:32]      = $urandom;
+          sequence_image[row] = written;
+          u_reg.write(SEQ_DATA_HI, written[63:32]);
+          row++;
+          writes++;
+        end
+      end
+    join
+    $display("compound: %0d table writes during single-row expansions", writes);
+
+    // Row counts of each single bit in both slots, and 511 rows wrapping the
+    // table. Rows of the earlier steps are used again, so the rest of the
+    // table is loaded first.
+    random_rows(rows, 18);
+    load_rows(42, rows);
+    random_rows(rows, 20);
+    load_rows(180, rows);
+    random_rows(rows, 80);
+    load_rows(360, rows);
+    random_rows(rows, 62);
+    load_rows(448, rows);
+    for (int bit_index = 0; bit_index < SEQ_ROW_BITS; bit_index++) begin
+      void'(push_pair(compound((37 * bit_index + 5) % SEQ_ROWS, 1 << bit_index), empty(0)));
+      drain("compound of one count bit, older slot");
+      if (bit_index % 2 == 0) begin
+        void'(push_pair(simple(make_op(bit_index % 4, 1, 8, 1, 9)), compound((91 * bit_index + 300) % SEQ_ROWS, 1 << bit_index)));
+      end else begin
+        void'(push_pair(empty(0), compound((91 * bit_index + 300) % SEQ_ROWS, 1 << bit_index)));
+      end
+      drain("compound of one count bit, younger slot");
+    end
+    void'(push_pair(compound(301, SEQ_ROWS - 1), empty(0)));
+    drain("compound of 511 rows");
 
     check_idle("compound");
     check_counters("compound");
@@ -934,6 +1131,24 @@ module shikoku_idu_tb;
       check_counters("after core reset");
     end
 
+    // Credits out at a core reset come back with it: every engine holds ten
+    // operations when the reset comes, and then takes exactly 16 again
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      for (int p = 0; p < 5; p++) begin
+        void'(push_pair(simple(make_op(e, 1, 10 + p, 0)), simple(make_op(e, 0, 0, 1, 10 + p))));
+        hold_op(last_op() - 1);
+        hold_op(last_op());
+      end
+    end
+    core_cycles(80);
+    core_reset_pulse(16, "credits after a core reset");
+    source_pause = 0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      stall_engine(e, $sformatf("engine %0d after a core reset", e));
+    end
+    check_idle("credits after a core reset");
+    check_counters("credits after a core reset");
+
     // A core reset at each phase of a table write: the row advances exactly once
     for (int phase = 1; phase <= 3; phase++) begin
       row = 300 + phase;
@@ -1081,11 +1296,8 @@ module shikoku_idu_tb;
 
   // Every register, unmapped addresses and the sequence-table window
   task automatic run_regport();
-    logic [31:0] value;
-    logic [31:0] count_before;
-    template_t   rows [$];
-    int          pairs;
-    int          issued;
+    template_t rows [$];
+    int        pairs;
 
     set_engines(3, 3, 0, 0);
     new_epoch("regport");
@@ -1170,30 +1382,10 @@ module shikoku_idu_tb;
     check_counters("light traffic");
     u_reg.expect_read(HOLD_COUNT, 32'h0);
 
-    // A stalled engine uses its credits, fills its queue, and rename holds
-    for (int p = 0; p < 24; p++) begin
-      void'(push_pair(simple(make_op(ENGINE_MAT, 1, 30 + p % 4, 0)), simple(make_op(ENGINE_MAT, 0, 0, 1, 20))));
-      hold_op(last_op());
-      hold_op(last_op() - 1);
+    // Each stalled engine uses its credits, fills its queue, and rename holds
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      stall_engine(e, $sformatf("stalled engine %0d", e), e == ENGINE_MAT);
     end
-    core_cycles(200);
-    issued = 0;
-    for (int i = model.operations.size() - 48; i < model.operations.size(); i++) begin
-      issued += model.operations[i].issued;
-    end
-    if (issued != ENGINE_CREDITS) begin
-      bench_fail($sformatf("%0d ops issued to an engine that completes nothing, expected its %0d credits", issued, ENGINE_CREDITS));
-    end
-    u_reg.read(HOLD_COUNT, count_before);
-    u_reg.expect_read(STATUS, 32'h2, 32'h3);
-    u_reg.read(HOLD_COUNT, value);
-    if (count_before == 0 || value <= count_before) begin
-      bench_fail($sformatf("HOLD_COUNT %0d then %0d while rename was held", count_before, value));
-    end
-    for (int i = model.operations.size() - 48; i < model.operations.size(); i++) begin
-      release_op(i, cycle + 1);
-    end
-    drain("stalled engine");
 
     // Run bit stops the command port
     u_reg.write(CTRL, 32'h0);
@@ -1366,8 +1558,8 @@ module shikoku_idu_tb;
     errors = bench_errors + earlier_errors;
     if (model != null) begin
       errors += model.finish();
-      $display("%s: %0d pairs, %0d ops, %0d exact timing checks, %0d cycles",
-               test, model.accepted_pairs, model.operations.size(), model.exact_checked, cycle);
+      $display("%s: %0d pairs, %0d ops, %0d exact timing checks, %0d order checks, %0d cycles",
+               test, model.accepted_pairs, model.operations.size(), model.exact_checked, model.order_checked, cycle);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
