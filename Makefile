@@ -15,10 +15,11 @@ export BUILD_DIR THREADS QUEUE_ENTRIES
 RTL           := $(wildcard rtl/*.sv)
 SDC           := $(wildcard constraints/*.sdc)
 SETTINGS      := flow/settings.tcl flow/common.tcl
+POST_PLACE    := flow/post_place.tcl
 
 OPENROAD_RUN   = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts route finish ci-flow ci clean
+.PHONY: synth floorplan place cts route finish ci-flow ci clean clock-report
 .PHONY: check-floorplan check-floorplan-selftest check-scan check-scan-selftest
 .PHONY: check-xprop check-xprop-selftest check-shares check-fill
 
@@ -46,9 +47,33 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(SETTINGS) flow/place.tc
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/3_place.log flow/place.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
 
-cts route finish:
-	@echo "$@: not built yet"
-	@exit 1
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/cts.tcl
+	/usr/bin/time -f "cts %e s, %M kB" -o $(BUILD_DIR)/logs/4_cts.time \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/4_cts.log flow/cts.tcl
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/route.tcl
+	ROUTE_STEP=global /usr/bin/time -f "grt %e s, %M kB" -o $(BUILD_DIR)/logs/5_1_grt.time \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_1_grt.log flow/route.tcl
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/route.tcl
+	ROUTE_STEP=detail /usr/bin/time -f "route %e s, %M kB" -o $(BUILD_DIR)/logs/5_2_route.time \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_route.log flow/route.tcl
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/finish.tcl \
+                          scripts/stream_gds.py scripts/layout_picture.py
+	/usr/bin/time -f "finish %e s, %M kB" -o $(BUILD_DIR)/logs/6_finish.time \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl
+
+# Skew and insertion at every flop and macro clock pin, on the final database
+# unless CLOCK_DB names another
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+	  CLOCK_CORNERS="$(CLOCK_CORNERS)" $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/clock_report.tcl
 
 # ============================================================================
 # Continuous integration: synthesis through placement with every check

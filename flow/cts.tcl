@@ -70,8 +70,8 @@ estimate_parasitics -placement
 # Macro clock taps
 # ============================================================================
 
-# Each macro gets its own buffer beside its clock pins, fed from the tree
-# net whose arrival lands the pins early by the macro's assumed latency.
+# Each macro gets its own tap, fed from the tree net whose arrival lands
+# the pins early by the macro's assumed latency.
 # The first choice uses an estimate of the buffer and wire delay; later
 # rounds correct it by the arrival measured on the pins.
 set tap_start [clock seconds]
@@ -80,9 +80,13 @@ set flop_mean [mean_arrival [register_clock_pins core_clk] ss]
 utl::info FLW 102 [format "%d ungated tree nets, mean register arrival %.1f ps at SS" \
   [llength $tree_nets] $flop_mean]
 
+# The tree's levels are 20 to 40 ps apart, so the rounds can settle
+# between two choices; each macro keeps the best of its rounds
 set tap_delay {}
+set tap_best  {}
 foreach inst [block_macros] {
   dict set tap_delay [$inst getName] $tap_estimate_ps
+  dict set tap_best  [$inst getName] {1e9 {}}
 }
 for {set round 1} {$round <= $tap_rounds} {incr round} {
   if {$round > 1} {
@@ -93,20 +97,32 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
     hang_macro_clock $inst $tree_nets [expr {$flop_mean - $latency}] [dict get $tap_delay [$inst getName]]
   }
   estimate_parasitics -placement
+  set flop_mean [mean_arrival [register_clock_pins core_clk] ss]
   set worst 0.0
   foreach inst [block_macros] {
     set name    [$inst getName]
     set latency [dict get $macro_clock_latency [[$inst getMaster] getName]]
     set target  [expr {$flop_mean - $latency}]
     set arrival [macro_pin_arrival $inst ss]
+    set error   [expr {abs($arrival - $target)}]
     dict set tap_delay $name [tap_delay_measured $inst ss]
-    set worst [expr {max($worst, abs($arrival - $target))}]
+    if {$error < [lindex [dict get $tap_best $name] 0]} {
+      dict set tap_best $name [list $error [lindex [dict get $macro_taps $name] 1]]
+    }
+    set worst [expr {max($worst, $error)}]
     utl::info FLW 103 [format "round %d %-52s target %6.1f arrival %6.1f" $round $name $target $arrival]
   }
   if {$worst <= $tap_tolerance_ps} {
     break
   }
 }
+set worst 0.0
+dict for {name best} $tap_best {
+  lassign $best error choice
+  connect_tap $name $choice
+  set worst [expr {max($worst, $error)}]
+}
+estimate_parasitics -placement
 utl::info FLW 104 [format "macro taps within %.1f ps after %d rounds, %d s" $worst \
   [expr {min($round, $tap_rounds)}] [expr {[clock seconds] - $tap_start}]]
 
@@ -127,7 +143,10 @@ report_clock_figures 4_cts_tree
 
 set repair_start [clock seconds]
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_repair_passes
+if {$cts_repair_passes > 0} {
+  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_repair_passes \
+    -repair_tns $cts_repair_tns_pct
+}
 utl::info FLW 105 "setup repair took [expr {[clock seconds] - $repair_start}] s"
 
 set repair_start [clock seconds]

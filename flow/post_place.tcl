@@ -59,12 +59,13 @@ set cts_cluster_diameter  50
 # and not the wire to the tree's root in the middle of the die
 set port_clock_buffer     BUFx16f_ASAP7_75t_SL
 
-# Macro clock taps: buffer, first estimate of tap delay (buffer and wire,
-# ps), wire delay per um, rounds and the tolerance that ends them. Each
+# Macro clock taps: tap and feed buffers, first estimate of their delay
+# (ps), wire delay per um, rounds and the tolerance that ends them. Each
 # macro clock pin loads 25 fF, so the tap buffer is a large one.
 set tap_buffer            BUFx16f_ASAP7_75t_SL
-set tap_estimate_ps       30.0
-set tap_wire_ps_per_um    0.15
+set feed_buffer           BUFx4_ASAP7_75t_SL
+set tap_estimate_ps       40.0
+set tap_wire_ps_per_um    0.20
 set tap_rounds            4
 set tap_tolerance_ps      6.0
 
@@ -75,11 +76,17 @@ set insertion_limit_ps    350.0
 # Timing repair
 # ============================================================================
 
+# Placement has repaired setup at length already. After the tree, setup
+# repair at 86,000 cells and two corners did not finish its first
+# iteration in ten minutes, even on the worst 5% of endpoints, so it is
+# off unless a pass count is given (0 skips it).
 set cts_setup_margin      0
 set cts_hold_margin       10
-set cts_repair_passes     [stage_file CTS_REPAIR_PASSES 60]
+set cts_repair_passes     [stage_file CTS_REPAIR_PASSES 0]
+set cts_repair_tns_pct    [stage_file CTS_REPAIR_TNS 5]
 set hold_buffer_limit_pct 10.0
-set grt_repair_passes     [stage_file GRT_REPAIR_PASSES 20]
+set grt_repair_passes     [stage_file GRT_REPAIR_PASSES 0]
+set grt_repair_tns_pct    [stage_file GRT_REPAIR_TNS 2]
 
 # ============================================================================
 # Routing and fill
@@ -94,8 +101,12 @@ set grt_layer_adjustments {
   M6 0.10
   M7 0.10
 }
+set grt_congestion_rounds [stage_file GRT_CONGESTION_ROUNDS 15]
 set droute_end_iteration  [stage_file DROUTE_END_ITER 64]
-set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant, so each has its own fillers
+set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ============================================================================
 # Pins and arrivals
@@ -194,7 +205,7 @@ proc ungated_tree_nets {clock} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUFx* [[$inst getMaster] getName]] || [string match macro_clock_tap_* [$inst getName]]} {
+      if {![string match BUFx* [[$inst getMaster] getName]] || [string match macro_clock_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -210,52 +221,73 @@ proc ungated_tree_nets {clock} {
   return $found
 }
 
-proc tap_position {inst} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set box   [$inst getBBox]
-  set pin_x 0.0
-  set pin_y 0.0
+# A macro's clock pins load 50 fF, which a long wire makes slow, and a
+# long wire on a tree net slows the flops below it. So each macro gets two
+# buffers: a feed beside the tree buffer that drives it, which adds one
+# small input to the tree net, and a large tap beside the macro's pins.
+proc place_beside {buffer inst} {
+  lassign [$inst getLocation] x y
+  $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc macro_pin_position {inst} {
+  set x 0.0
+  set y 0.0
   set iterms [macro_clock_iterms $inst]
   foreach iterm $iterms {
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-    set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set pin_x [expr {$pin_x / [llength $iterms]}]
-  set pin_y [expr {$pin_y / [llength $iterms]}]
+  return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
+}
+
+# Outside the macro's halo, on the side of its pins
+proc tap_position {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lassign [macro_pin_position $inst] pin_x pin_y
   set gap [expr {round(($::macro_halo + 0.5) * $dbu)}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - $gap - round(1.0 * $dbu)}]
   } else {
     set x [expr {[$box xMax] + $gap}]
   }
-  return [list [expr {int($x)}] [expr {int($pin_y)}]]
+  return [list [expr {int($x)}] $pin_y]
 }
 
-# Connect a macro's clock pins to its tap buffer, creating the buffer on
-# the first call, and feed the buffer from the tree net whose driver
-# arrival plus the tap delay comes nearest the wanted arrival
+proc new_clock_buffer {master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
+# Connect a macro's clock pins to its tap, creating tap and feed on the
+# first call, and feed them from the tree net whose driver arrival plus
+# the tap delay comes nearest the wanted arrival
 proc hang_macro_clock {inst tree_nets target tap_delay} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set name  [$inst getName]
   if {![dict exists $::macro_taps $name]} {
-    set index  [dict size $::macro_taps]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_buffer] macro_clock_tap_$index]
-    set net    [odb::dbNet_create $block macro_clock_tap_$index]
-    $net setSigType CLOCK
+    set index [dict size $::macro_taps]
+    lassign [new_clock_buffer $::tap_buffer macro_clock_tap_$index] tap tap_net
+    lassign [new_clock_buffer $::feed_buffer macro_clock_feed_$index] feed feed_net
     lassign [tap_position $inst] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $feed_net
     foreach iterm [macro_clock_iterms $inst] {
-      $iterm connect $net
+      $iterm connect $tap_net
     }
-    dict set ::macro_taps $name [list $buffer ""]
+    dict set ::macro_taps $name [list $feed ""]
   }
-  lassign [dict get $::macro_taps $name] buffer
-  lassign [$buffer getLocation] tap_x tap_y
+  lassign [dict get $::macro_taps $name] feed
+  lassign [macro_pin_position $inst] pin_x pin_y
 
   set best ""
   set best_score 1e9
@@ -264,7 +296,7 @@ proc hang_macro_clock {inst tree_nets target tap_delay} {
     if {$driver_arrival eq ""} {
       continue
     }
-    set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set estimate [expr {$driver_arrival + $tap_delay + $::tap_wire_ps_per_um * $distance}]
     set score [expr {abs($estimate - $target) + 0.02 * $distance}]
     if {$score < $best_score} {
@@ -272,15 +304,21 @@ proc hang_macro_clock {inst tree_nets target tap_delay} {
       set best [list $net_name $driver $driver_arrival $distance]
     }
   }
-  lassign $best net_name driver driver_arrival distance
-  set input [$buffer findITerm A]
+  connect_tap $name $best
+  dict set ::macro_taps $name [list $feed $best]
+}
+set macro_taps {}
+
+proc connect_tap {macro_name choice} {
+  lassign $choice net_name driver
+  set feed  [lindex [dict get $::macro_taps $macro_name] 0]
+  set input [$feed findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  $input connect [$block findNet $net_name]
-  dict set ::macro_taps $name [list $buffer $best]
+  $input connect [[ord::get_db_block] findNet $net_name]
+  place_beside $feed [$driver getInst]
 }
-set macro_taps {}
 
 # Delay from the feeding driver's output to the macro pins, less the wire
 # estimate, so that the next round can choose again

@@ -10,31 +10,39 @@ set global_db  [stage_file GRT_OUTPUT   $build_dir/5_1_grt.odb]
 set output_db  [stage_file ROUTE_OUTPUT $build_dir/5_route.odb]
 set route_step [stage_file ROUTE_STEP   all]
 
+# A detailed route alone starts from the global route's checkpoint
 read_corner_views
+read_db [expr {$route_step eq "detail" ? $global_db : $input_db}]
 set ::clock_tree_built 1
+read_constraints
 set_layer_parasitics
 apply_dont_use
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+  -clock ${min_clock_routing_layer}-${max_routing_layer}
 
 # ============================================================================
 # Global route
 # ============================================================================
 
 if {$route_step in {all global}} {
-  read_db $input_db
-  read_constraints
-  set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
-    -clock ${min_clock_routing_layer}-${max_routing_layer}
   set stage_start [clock seconds]
 
   foreach {layer adjustment} $grt_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set overflow [global_route_logged 5_1_grt_first \
-    -congestion_iterations  100 \
+    -congestion_iterations  $grt_congestion_rounds \
     -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
     -allow_congestion \
     -verbose]
   utl::info FLW 120 "global route took [expr {[clock seconds] - $stage_start}] s, overflow $overflow"
+
+  # Repair on a congested route would only be routed again into the same
+  # congestion, so the stage stops here with its checkpoint
+  if {$overflow != 0} {
+    write_db $global_db
+    utl::error FLW 127 "global route left $overflow overflow; see reports/5_1_grt_first_congestion.txt"
+  }
 
   # Repair on global-route parasitics, then route the changed nets again
   set repair_start [clock seconds]
@@ -42,7 +50,10 @@ if {$route_step in {all global}} {
   report_stage_timing 5_1_grt_before_repair
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $grt_repair_passes
+  if {$grt_repair_passes > 0} {
+    repair_timing -setup -setup_margin $cts_setup_margin -max_passes $grt_repair_passes \
+      -repair_tns $grt_repair_tns_pct
+  }
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_limit_pct
   detailed_placement
   check_placement -verbose
@@ -67,19 +78,11 @@ if {$route_step in {all global}} {
 # ============================================================================
 
 if {$route_step in {all detail}} {
-  if {$route_step eq "detail"} {
-    read_db $global_db
-    read_constraints
-    set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
-      -clock ${min_clock_routing_layer}-${max_routing_layer}
-  }
   set stage_start [clock seconds]
   detailed_route \
-    -output_drc           $build_dir/reports/5_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer    $max_routing_layer \
-    -droute_end_iter      $droute_end_iteration \
-    -verbose              1
+    -output_drc      $build_dir/reports/5_route_drc.rpt \
+    -droute_end_iter $droute_end_iteration \
+    -verbose         1
   utl::info FLW 124 "detailed route took [expr {[clock seconds] - $stage_start}] s"
 
   # The platform's technology file has no antenna rules, so this finds
