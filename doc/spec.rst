@@ -543,9 +543,12 @@ The 8,300 scan flops of 0.36 um2 (SDFHx1) take about 3,000 um2. The other
 about 6,400 um2 of cells. The macros take 3,626 um2 (2 x 16.72 x 42.0,
 6 x 8.36 x 28.0 and 8 x 6.08 x 16.8 um). At 52% utilization the core needs
 (6,400 + 3,626) / 0.52, about 19,300 um2, which at 1.2 wide to 1 high gives
-about 152 x 127 um. This is an estimate. The outline is fixed at RTL freeze
-from the measured areas, and the Shikoku-IDU floorplan note gives the bands,
-macro positions, pins and power grid.
+about 152 x 127 um. This is the plan's estimate. The floorplan script sizes
+the core from the synthesized area instead: with 8,433 um2 of cells, 599 um2
+for scan and 140 um2 of taps the trial floorplan of run r04 is a die of 176.7
+x 147.2 um. The outline is fixed at RTL freeze from the measured areas, and
+the Shikoku-IDU floorplan note gives the bands, macro positions, pins and
+power grid.
 
 16 Verification
 ===============

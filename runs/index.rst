@@ -19,6 +19,7 @@ Run   Commit      Stage reached          WNS         TNS        Hold WNS   Overf
 r01   ceed414     synthesis, 16 entries  -83         --         --         --        --     79,024     9,481
 r02   ceed414+    synthesis, 12 entries  --          --         --         --        --     70,749     8,321
 r03   ceed414+    placement, 16 entries  -261.5      -9,172     +12.0      --        --     82,278     10,564
+r04   0efd1d1     placement, 12 entries  +28.9       0          +12.0      --        --     74,185     9,481
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.

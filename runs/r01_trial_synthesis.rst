@@ -3,9 +3,9 @@
    r01_trial_synthesis.rst   Trial synthesis and the choice of queue size
    ---------------------------------------------------------------------------
 
-=================================================
+==================================================
 r01 and r02: trial synthesis and ``QUEUE_ENTRIES``
-=================================================
+==================================================
 
 1 Runs
 ======
