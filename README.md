@@ -1,65 +1,79 @@
 # Shikoku-IDU
 
-Shikoku-IDU is the out-of-order dispatch unit of one inference-accelerator core. It takes pairs of tensor instructions from the command processor, renames their scratchpad buffers onto 256 physical regions and issues operations to the matrix, vector, load and store engines as their sources complete, in ASAP7 at 900 MHz with 16 SRAM macros.
+Shikoku-IDU is the out-of-order tensor instruction dispatch unit of one inference-accelerator core. It takes pairs of 128-bit tensor instructions from the command processor, renames their 64 scratchpad buffers onto 256 physical regions, and issues operations to the matrix, vector, load and store engines as their sources complete. It is one flat ASAP7 block at 900 MHz with 16 SRAM macros, and it also carries the load DMA's 288-bit fill bus from west to east.
 
-Layout picture: to be added from runs/ once a placed run is recorded.
+![Placed layout, run r04](runs/pictures/layout_small.png)
 
-The design is not signed off.
+The design is not signed off. It has been taken through placement; the clock tree and global route have been run on an earlier placement only, and detailed routing, the final database and the GDS are not built yet.
 
-## 1 Targets
+## 1 Targets and results
 
-The targets below are those of the specification and its locked limits. Figures from before the clock tree and routing are estimates, and so is any figure that rests on the typical-only macro views.
+The table gives each target of the specification with the best measured figure, the run that made it and its commit. Figures before routing use estimated parasitics and ideal clocks where noted, and every figure that rests on the typical-only macro views is an estimate.
 
-| Target | Limit | Measured |
-|---|---|---|
-| core_clk period, setup and hold slack | 1.111 ns, no negative slack | setup -232 ps after placement, ideal clocks |
-| reg_clk period | 5.0 ns | not yet measured |
-| Scan shift period, both clocks | 10.0 ns | not yet measured |
-| Clock uncertainty | 33 ps setup, 8 ps hold | in the constraints |
-| Input delay: command, completion, fill bus | 555, 500, 390 ps | in the constraints |
-| Output delay: issue, fill bus | 445, 390 ps | in the constraints |
-| Register port delay | 40% of reg_clk | in the constraints |
-| Clock skew, flops and macro pins | at most 80 ps | not yet measured |
-| Clock insertion delay, flops and macro pins | at most 350 ps | not yet measured |
-| Hold buffers | at most 10% of cell area | not yet measured |
-| SLVT cells | at most 32% of cells | 4.5% after placement |
-| Static IR drop | at most 2% per rail | not yet measured |
-| Outline | 1.2 wide to 1 high | 183.6 x 153.1 um die, 1.199 to 1 |
-| Utilization | 52% | 52.0% at floorplan, 54.5% after placement |
-| Signal layers | M2 to M7 | M2 to M7 in the placed database |
-| Cells | about 50,000, at most 100,000 | 79,104 after synthesis |
-| Stream of 1,000 independent operations | at most 520 cycles | 507 cycles (RTL testbench) |
-| Acceptance to issue, idle unit | at most 10 cycles | 8 cycles (RTL testbench) |
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core_clk setup at SS | 1.111 ns, no negative slack | +28.9 ps WNS, 0 TNS after placement, ideal clocks | r04, 0efd1d1 |
+| Hold at SS and FF | no negative slack | +12.0 ps after placement, ideal clocks; routed hold not measured | r04, 0efd1d1 |
+| Clock skew, flops and 30 macro pins | at most 80 ps | 41.9 ps at SS, 41.3 ps at FF after the tree, on the r03 placement | route stage trial, bb7fd34 |
+| Clock insertion delay, flops and macro pins | at most 350 ps | 303.9 ps at SS, 209.9 ps at FF, same run | route stage trial, bb7fd34 |
+| Hold buffers | at most 10% of cell area | 2.60% at global route, same run | route stage trial, bb7fd34 |
+| SLVT cells | at most 32% of cells | 9.9% after placement | r04, 0efd1d1 |
+| Static IR drop | at most 2% per rail | not measured | |
+| Port budgets (command 555, completion 500, fill 390, issue 445 ps, register port 40%) | in the constraints | set in `constraints/func.sdc`; the early sign-off check passes | r04, 0efd1d1 |
+| Outline | 1.2 wide to 1 high, 52% utilization | 176.7 x 147.2 um die, 1.201 to 1; 53.7% after placement | r04, 0efd1d1 |
+| Cells | about 50,000 planned, at most 100,000 | 71,138 after synthesis at `QUEUE_ENTRIES` = 12 | r04, 0efd1d1 |
+| Stream of 1,000 independent operations | at most 520 cycles | 507 cycles | bench workload run, 0efd1d1 |
+| Acceptance to issue on an idle unit | at most 10 cycles | 8 cycles | bench latency run, 0efd1d1 |
 
-## 2 Test
+The skew, insertion and hold-buffer figures come from a trial of the clock-tree and routing stages on the r03 placement, whose setup timing was -316 ps at global route; they are to be repeated on the current placement.
+
+## 2 What is closed and what is open
+
+Closed: the specification, interface and review table in `doc/`, the full-size RTL with all 16 macros, the reference model and the twelve-run testbench (all runs pass), constraints for the `func` and `shift` modes, and the flow through placement with the floorplan, pin and scan checks. `signoff run signoff/shikoku_idu.toml --only lock,design,bench` passes, and the early check of the placed database (`--early`) passes its constraint and tap items.
+
+Open, each with its figure in `signoff/pending`:
+
+- Mutants: 25 of 30 caught on the default draw, against a bar of 26; 18 of 20 in control logic. The survivors are listed with their reasons.
+- Clock tree, routing, the final database, GDS and every check that needs them (timing at all corners, electrical, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings on the final netlist).
+- Coverage, which runs from RTL freeze on. The RTL is not frozen yet.
+- The net `scan_en` has 8,631 loads and is not buffered by the flow yet.
+- The design is about 71,000 cells against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
+
+## 3 Test
 
 The test command is the one that CI runs:
 
     make ci
 
-It runs `signoff` on the design, the testbench and its mutants, the flow through placement, the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed. `.ci/run` installs any missing plain tool and then runs the same command.
+It runs `signoff` on the design, the testbench and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed, and takes about 20 minutes with four threads. `.ci/run` installs any missing plain tool and then runs the same command.
 
-## 3 Required tools
+The project's own checks have make targets of their own: `check-floorplan`, `check-scan` (shift through all nine chains), `check-xprop` (four-state Icarus run), `check-shares` (hold buffers and SLVT), `check-fill` (fill-bus positions and budgets) and `clock-report` (skew and insertion at every flop and macro clock pin). Each has a self-test on a damaged input.
 
-The following tools must be on the path:
+## 4 Required tools
+
+The following tools must be on the path.
 
 | Tool | Use |
 |---|---|
-| `signoff` | Sign-off checks |
+| `signoff` | Sign-off checks; only SIGNOFF PASS is signed off |
 | Yosys with `read_slang` built in | Synthesis |
-| OpenROAD and OpenSTA (`openroad`, `sta`) | Floorplan, placement, timing, floorplan check |
+| OpenROAD and OpenSTA (`openroad`, `sta`) | Floorplan, placement, clock tree, routing, timing, own checks |
 | Verilator 5.046 | Testbench |
-| Icarus Verilog | Four-state simulation |
-| KLayout | GDS |
+| Icarus Verilog | Four-state and scan shift simulations |
+| KLayout with its Python module | GDS and layout pictures |
 | GNU make, Python 3, `/usr/bin/time` | Flow driver |
 
 The ASAP7 platform files are read in place from `$FLOW_HOME/platforms/asap7`.
 
-## 4 Open items
+## 5 Layout of the repository
 
-The following items are open:
-
-- The flow ends at placement. Clock tree, routing, the final database and GDS are not built, so no timing, power, drop or layout figure exists yet.
-- The testbench catches 25 of 30 mutants and 10 of 20 in control logic, below the bars of 85% and 70%.
-- The first floorplan holds about 79,000 cells in a 183.6 x 153.1 um die, well above the 50,000-cell estimate, and the outline is not frozen. The power feed points of the sign-off configuration follow that floorplan.
-- Each miss stands with its figure or reason in `signoff/pending`.
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the unit, one module per file; `rtl/macros/` holds the behavioural models of the three macro types |
+| `tb/`, `model/` | Testbench and reference model |
+| `constraints/` | SDC by mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | Own checks and pictures |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface, floorplan note, integration notes and review table |
+| `runs/` | Run table and run records |
