@@ -20,6 +20,8 @@ r01   ceed414     synthesis, 16 entries  -83         --         --         --   
 r02   ceed414+    synthesis, 12 entries  --          --         --         --        --     70,749     8,321
 r03   ceed414+    placement, 16 entries  -261.5      -9,172     +12.0      --        --     82,278     10,564
 r04   0efd1d1     placement, 12 entries  +28.9       0          +12.0      --        --     74,185     9,481
+r05   bb7fd34     clock tree             -134.7      -640       +6.6 (FF)  --        --     79,028     9,945
+r05   bb7fd34     global route           -183.0      -6,358     +5.9 (FF)  0         --     80,580     10,089
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.

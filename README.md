@@ -4,7 +4,7 @@ Shikoku-IDU is the out-of-order tensor instruction dispatch unit of one inferenc
 
 ![Placed layout, run r04](runs/pictures/layout_small.png)
 
-The design is not signed off. It has been taken through placement; the clock tree and global route have been run on an earlier placement only, and detailed routing, the final database and the GDS are not built yet.
+The design is not signed off. It has been taken through placement, clock tree and global route; detailed routing, the final database and the GDS are not built yet.
 
 ## 1 Targets and results
 
@@ -12,11 +12,11 @@ The table gives each target of the specification with the best measured figure, 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 1.111 ns, no negative slack | +28.9 ps WNS, 0 TNS after placement, ideal clocks | r04, 0efd1d1 |
-| Hold at SS and FF | no negative slack | +12.0 ps after placement, ideal clocks; routed hold not measured | r04, 0efd1d1 |
-| Clock skew, flops and 30 macro pins | at most 80 ps | 41.9 ps at SS, 41.3 ps at FF after the tree, on the r03 placement | route stage trial, bb7fd34 |
-| Clock insertion delay, flops and macro pins | at most 350 ps | 303.9 ps at SS, 209.9 ps at FF, same run | route stage trial, bb7fd34 |
-| Hold buffers | at most 10% of cell area | 2.60% at global route, same run | route stage trial, bb7fd34 |
+| core_clk setup at SS | 1.111 ns, no negative slack | +28.9 ps WNS, 0 TNS after placement with ideal clocks; -183.0 ps WNS, -6.36 ns TNS at global route | r04, 0efd1d1; r05, bb7fd34 |
+| Hold at SS and FF | no negative slack | +29.1 ps at SS and +5.9 ps at FF at global route; routed hold not measured | r05, bb7fd34 |
+| Clock skew, flops and 30 macro pins | at most 80 ps | 69.2 ps at SS, 64.7 ps at FF after the tree | r05, bb7fd34 |
+| Clock insertion delay, flops and macro pins | at most 350 ps | 334.4 ps at SS, 237.3 ps at FF after the tree | r05, bb7fd34 |
+| Hold buffers | at most 10% of cell area | 3.74% of cell area at global route (5,176 buffers) | r05, bb7fd34 |
 | SLVT cells | at most 32% of cells | 9.9% after placement | r04, 0efd1d1 |
 | Static IR drop | at most 2% per rail | not measured | |
 | Port budgets (command 555, completion 500, fill 390, issue 445 ps, register port 40%) | in the constraints | set in `constraints/func.sdc`; the early sign-off check passes | r04, 0efd1d1 |
@@ -25,7 +25,7 @@ The table gives each target of the specification with the best measured figure, 
 | Stream of 1,000 independent operations | at most 520 cycles | 507 cycles | bench workload run, 0efd1d1 |
 | Acceptance to issue on an idle unit | at most 10 cycles | 8 cycles | bench latency run, 0efd1d1 |
 
-The skew, insertion and hold-buffer figures come from a trial of the clock-tree and routing stages on the r03 placement, whose setup timing was -316 ps at global route; they are to be repeated on the current placement.
+Skew and insertion are measured by the project's own check (`make clock-report`) at every flop and macro clock pin, each macro counted as its pin arrival plus its assumed latency (60, 80 and 50 ps). Global-route figures use estimated parasitics. Run r05 names the paths that fail setup after the tree: the reorder buffer's head clock-gate enable, the macro read enables and the free-count groups, each an RTL fix.
 
 ## 2 What is closed and what is open
 
@@ -34,7 +34,7 @@ Closed: the specification, interface and review table in `doc/`, the full-size R
 Open, each with its figure in `signoff/pending`:
 
 - Mutants: 25 of 30 caught on the default draw, against a bar of 26; 18 of 20 in control logic. The survivors are listed with their reasons.
-- Clock tree, routing, the final database, GDS and every check that needs them (timing at all corners, electrical, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings on the final netlist).
+- Setup after the tree: -183.0 ps at global route (r05). Detailed routing, the final database, GDS and every check that needs them (timing at all corners, electrical, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings on the final netlist) wait for the RTL fixes that r05 names.
 - Coverage, which runs from RTL freeze on. The RTL is not frozen yet.
 - The net `scan_en` has 8,631 loads and is not buffered by the flow yet.
 - The design is about 71,000 cells against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
