@@ -19,7 +19,7 @@ POST_PLACE    := flow/post_place.tcl
 
 OPENROAD_RUN   = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts route finish ci-flow ci clean clock-report
+.PHONY: synth floorplan place cts route finish ci-flow ci clean clock-report signoff
 .PHONY: check-floorplan check-floorplan-selftest check-scan check-scan-selftest
 .PHONY: check-xprop check-xprop-selftest check-shares check-fill
 
@@ -84,6 +84,18 @@ ci-flow: place
 
 ci:
 	bash scripts/ci.sh
+
+# ============================================================================
+# Sign-off: the command on the final database, then every own check on it
+# ============================================================================
+
+signoff: $(BUILD_DIR)/6_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
+	  check-xprop check-xprop-selftest check-shares check-fill clock-report \
+	  DB=$(BUILD_DIR)/6_final.odb CLOCK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	exit $$status
 
 # ============================================================================
 # Own checks, on the placed database until the final one exists

@@ -47,6 +47,8 @@ The test command is the one that CI runs:
 
 It runs `signoff` on the design, the testbench and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed, and takes about 20 minutes with four threads. `.ci/run` installs any missing plain tool and then runs the same command.
 
+`make signoff` rebuilds the design to GDS, runs the whole `signoff run signoff/shikoku_idu.toml` and then every own check on the final database. It has not been run yet, because the flow has reached global route only.
+
 The project's own checks have make targets of their own: `check-floorplan`, `check-scan` (shift through all nine chains), `check-xprop` (four-state Icarus run), `check-shares` (hold buffers and SLVT), `check-fill` (fill-bus positions and budgets) and `clock-report` (skew and insertion at every flop and macro clock pin). Each has a self-test on a damaged input.
 
 ## 4 Required tools
