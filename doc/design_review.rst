@@ -89,7 +89,8 @@ that changes the architecture is reviewed in the same way and added here.
      - Serious
      - Allocation clears ready, retired and dead (a tag is set dead) and
        wins over a free of the same region in that cycle.
-     - random1, random2
+     - random1, random2, pressure (region sweep: every region allocated
+       at least twice)
      - yes: with ready and retired kept at allocation, 6 runs fail
    * - R7
      - Engines that run on through a core reset deliver completions for

@@ -215,8 +215,10 @@ returned or picked a second time. A region that enters the free vector can be
 picked from the next cycle on. The free count (``STATUS`` bits 16:8) counts
 the regions in the free vector and in the allocation register.
 
-Which free regions are picked is left to the implementation, so the reference
-model checks dependencies and region life, not region numbers.
+The allocation register takes the lowest-numbered and the highest-numbered
+free regions. The reference model still checks dependencies and region life,
+not region numbers; only the pressure run's region sweep relies on this rule,
+to reach every region.
 
 5.4 Freeing
 -----------
@@ -571,7 +573,7 @@ chain         ``+test=chain``                   Dependent chains within and acro
 random1       ``+test=random +seed=1``          Random programs with dependencies, simple and compound, against the reference model.
 random2       ``+test=random +seed=2 +slow=1``  As random1 with engine latencies up to 29 cycles and stalls, so credits run out and queues fill.
 compound      ``+test=compound``                Compound expansion, simple and compound instructions in both orders with dependencies across them, sequence-table writes meeting expansion reads.
-pressure      ``+test=pressure``                Region pressure, a 200-pair loop rewriting one buffer, over 200 pairs writing one buffer twice, 128 operations naming one region in all three sources behind a slow one. The free count returns to 192 when idle.
+pressure      ``+test=pressure``                Region pressure, a 200-pair loop rewriting one buffer, over 200 pairs writing one buffer twice, 128 operations naming one region in all three sources behind a slow one, and a region sweep that gives every region 64 readers at once and allocates every region at least twice. The free count returns to 192 when idle.
 core_reset    ``+test=core_reset``              ``core_rst_n`` alone in mid-traffic and mid-access, ports checked from 4 cycles after the pin, a command in the first cycle ``cmd_ready`` is back, register accesses during and right after.
 reg_reset     ``+test=reg_reset``               ``reg_rst_n`` alone at each phase of a write and a read, command and fill traffic unharmed, an access in the first ``reg_clk`` cycle after it ends.
 regport       ``+test=regport``                 Every register, unmapped addresses, table loading through the window, row increment and wrap.

@@ -506,6 +506,310 @@ module shikoku_idu_tb;
   endfunction
 
   // ==========================================================================
+  // Region sweep
+  // ==========================================================================
+
+  // Each round fills the reorder buffer behind a held operation with 64
+  // pairs. Up to five target buffers are read by 64 or more operations each,
+  // so their regions carry 64 readers at once. Other operations move buffers
+  // onto chosen regions, reading their own buffer so that the old region
+  // stays held until the drain, and the moved buffers are targets later.
+  // The unit picks the lowest free region for the older operation of a pair
+  // and the highest for the younger, so the middle regions are reached only
+  // when the mapped regions lie at one end, and a round that moves every
+  // buffer to the other end is run when progress stops.
+  localparam int SWEEP_ROUNDS = 110;
+  localparam int SWEEP_MOVES  = 5;
+  localparam int HEAVY_COUNT  = 64;
+
+  bit region_heavy [NUM_REGIONS];
+  int slot_low;
+  int slot_high;
+
+  function automatic int mapped_region(int buffer);
+    int writer;
+    writer = model.last_writer[buffer];
+    if (writer < 0) begin
+      return buffer;
+    end
+    return model.operations[writer].dst_region;
+  endfunction
+
+  function automatic int regions_done();
+    int done;
+    done = 0;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      done += region_heavy[r] && model.region_uses[r] >= 2;
+    end
+    return done;
+  endfunction
+
+  // Expected picks of a round from an idle unit: the two regions left in the
+  // allocation register, then the lowest free region for the older operation
+  // of each pair and the highest for the younger
+  function automatic void predict_picks(ref int picks [ROB_ENTRIES]);
+    bit held [NUM_REGIONS];
+    int free_list [$];
+    int low;
+    int high;
+    for (int b = 0; b < NUM_LOGICAL; b++) begin
+      held[mapped_region(b)] = 1;
+    end
+    if (slot_low >= 0 && slot_high >= 0 && !held[slot_low] && !held[slot_high]) begin
+      held[slot_low]  = 1;
+      held[slot_high] = 1;
+      picks[0]        = slot_low;
+      picks[1]        = slot_high;
+      low             = 2;
+    end else begin
+      low = 0;
+    end
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      if (!held[r]) begin
+        free_list.push_back(r);
+      end
+    end
+    high = free_list.size() - 1;
+    for (int k = low; k < ROB_ENTRIES; k++) begin
+      if (k % 2 == 0) begin
+        picks[k] = free_list[0];
+        free_list.pop_front();
+      end else begin
+        picks[k] = free_list[free_list.size() - 1];
+        free_list.pop_back();
+      end
+    end
+  endfunction
+
+  // One round. The first half reads targets 0 and 1, the second half targets
+  // 2 and 3, and every operation that moves no buffer reads target 4.
+  task automatic sweep_round(int targets [$], int moves [int]);
+    template_t rows [ROB_ENTRIES];
+    bit        held [NUM_REGIONS];
+    int        reads [$];
+    int        first;
+    int        issued;
+    int        half;
+    int        src [3];
+    int        heavy [$];
+
+    foreach (targets[i]) begin
+      heavy.push_back(mapped_region(targets[i]));
+    end
+    for (int b = 0; b < NUM_LOGICAL; b++) begin
+      held[mapped_region(b)] = 1;
+    end
+
+    first = model.operations.size();
+    for (int k = 0; k < ROB_ENTRIES; k++) begin
+      reads.delete();
+      half = k < ROB_ENTRIES / 2 ? 0 : 2;
+      for (int i = half; i < half + 2 && i < targets.size(); i++) begin
+        reads.push_back(targets[i]);
+      end
+      if (moves.exists(k)) begin
+        reads.push_back(moves[k]);
+      end else if (targets.size() > 4) begin
+        reads.push_back(targets[4]);
+      end
+      for (int j = 0; j < 3; j++) begin
+        src[j] = j < reads.size() ? reads[j] : 0;
+      end
+      rows[k] = make_op(k == 0 ? ENGINE_MAT : 1 + k % 3, moves.exists(k), moves.exists(k) ? moves[k] : 0,
+                        reads.size(), src[0], src[1], src[2]);
+    end
+    for (int k = 0; k < ROB_ENTRIES; k += 2) begin
+      void'(push_pair(simple(rows[k]), simple(rows[k + 1])));
+    end
+    hold_op(first);
+
+    // Nothing waits for the held operation, so all 128 issue
+    issued = 0;
+    for (int wait_cycles = 0; wait_cycles < 2000 && issued < ROB_ENTRIES; wait_cycles++) begin
+      core_cycles(1);
+      issued = 0;
+      for (int i = first; i < model.operations.size(); i++) begin
+        issued += model.operations[i].issued;
+      end
+    end
+    if (issued != ROB_ENTRIES) begin
+      bench_fail($sformatf("region sweep: %0d ops issued behind a held head, expected %0d", issued, ROB_ENTRIES));
+    end else begin
+      foreach (heavy[i]) begin
+        region_heavy[heavy[i]] = 1;
+      end
+    end
+
+    // The allocation register refills with the next lowest and highest
+    // free regions after the last pair
+    for (int i = first; i < model.operations.size(); i++) begin
+      held[model.operations[i].dst_region] = 1;
+    end
+    slot_low  = -1;
+    slot_high = -1;
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      if (!held[r]) begin
+        slot_high = r;
+        if (slot_low < 0) begin
+          slot_low = r;
+        end
+      end
+    end
+
+    release_op(first, cycle + 1);
+    drain("region sweep");
+    check_idle("region sweep");
+  endtask
+
+  // Every buffer moves to one end of the free set
+  task automatic sweep_move_all(bit to_low);
+    int targets [$];
+    int moves [int];
+    for (int b = 0; b < NUM_LOGICAL; b++) begin
+      moves[2 * b + (to_low ? 0 : 1)] = b;
+    end
+    sweep_round(targets, moves);
+  endtask
+
+  // Buffers onto the upper eight regions of each group of 16 that the picks
+  // reach, so that the next picks meet a free region below a held run
+  task automatic sweep_runs();
+    int  picks [ROB_ENTRIES];
+    int  targets [$];
+    int  moves [int];
+    int  buffer;
+    predict_picks(picks);
+    buffer = 0;
+    for (int k = 0; k < ROB_ENTRIES && buffer < NUM_LOGICAL; k++) begin
+      if (picks[k] % 16 >= 8) begin
+        moves[k] = buffer;
+        buffer++;
+      end
+    end
+    sweep_round(targets, moves);
+  endtask
+
+  task automatic region_sweep();
+    int    picks [ROB_ENTRIES];
+    int    targets [$];
+    int    moves [int];
+    int    order [$];
+    int    spare [$];
+    bit    planned [NUM_REGIONS];
+    int    reachable;
+    int    done;
+    int    last_done;
+    int    stalled;
+    int    rounds;
+    int    shifts;
+    int    uses_before [NUM_REGIONS];
+    bit    low_side;
+    string missed;
+
+    slot_low  = -1;
+    slot_high = -1;
+    low_side  = 1;
+    last_done = -1;
+    stalled   = 0;
+    shifts    = 0;
+    for (rounds = 0; rounds < SWEEP_ROUNDS && regions_done() < NUM_REGIONS; rounds++) begin
+      predict_picks(picks);
+      targets.delete();
+      moves.delete();
+
+      // Targets: mapped regions without 64 readers
+      order.delete();
+      for (int b = 0; b < NUM_LOGICAL; b++) begin
+        order.push_back(b);
+      end
+      order.shuffle();
+      foreach (order[i]) begin
+        if (targets.size() < 5 && !region_heavy[mapped_region(order[i])]) begin
+          targets.push_back(order[i]);
+        end
+      end
+
+      // Moves onto regions without 64 readers, by buffers whose regions have them
+      spare.delete();
+      foreach (order[i]) begin
+        if (region_heavy[mapped_region(order[i])]) begin
+          spare.push_back(order[i]);
+        end
+      end
+      reachable = 0;
+      for (int r = 0; r < NUM_REGIONS; r++) begin
+        planned[r] = 0;
+      end
+      for (int k = 0; k < ROB_ENTRIES; k++) begin
+        if (!region_heavy[picks[k]] || model.region_uses[picks[k]] < 2) begin
+          reachable++;
+        end
+        if (!region_heavy[picks[k]] && !planned[picks[k]] && spare.size() > 0 && moves.num() < SWEEP_MOVES) begin
+          moves[k]          = spare.pop_front();
+          planned[picks[k]] = 1;
+        end
+      end
+
+      done      = regions_done();
+      stalled   = done == last_done ? stalled + 1 : 0;
+      last_done = done;
+      if ((reachable == 0 && targets.size() == 0) || stalled >= 3) begin
+        stalled  = 0;
+        low_side = !low_side;
+        shifts++;
+        sweep_move_all(low_side);
+      end else begin
+        sweep_round(targets, moves);
+      end
+    end
+
+    done   = 0;
+    missed = "";
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      done += region_heavy[r];
+      if (!region_heavy[r]) begin
+        missed = {missed, $sformatf(" %0d", r)};
+      end
+    end
+    $display("region sweep: %0d rounds, %0d shifts, %0d regions carried %0d readers at once",
+             rounds, shifts, done, HEAVY_COUNT);
+    if (done != NUM_REGIONS) begin
+      $display("region sweep: regions without %0d readers:%s", HEAVY_COUNT, missed);
+    end
+
+    // Held runs with a free region below them, once from each end, then a
+    // last pass that allocates every region from both ends. A region that
+    // left the free vector without being allocated is missing from it.
+    sweep_move_all(0);
+    sweep_move_all(1);
+    sweep_runs();
+    sweep_move_all(1);
+    sweep_move_all(0);
+    sweep_runs();
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      uses_before[r] = model.region_uses[r];
+    end
+    for (int step = 0; step < 6; step++) begin
+      targets.delete();
+      moves.delete();
+      if (step % 2 == 0) begin
+        sweep_move_all((step / 2) % 2 == 1);
+      end else begin
+        sweep_round(targets, moves);
+      end
+    end
+    missed = "";
+    for (int r = 0; r < NUM_REGIONS; r++) begin
+      if (model.region_uses[r] == uses_before[r]) begin
+        missed = {missed, $sformatf(" %0d", r)};
+      end
+    end
+    if (missed != "") begin
+      bench_fail($sformatf("region sweep: regions not allocated in the last pass:%s", missed));
+    end
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1085,6 +1389,8 @@ module shikoku_idu_tb;
       drain("full reorder buffer");
     end
 
+    region_sweep();
+
     unused = 0;
     for (int r = 0; r < NUM_REGIONS; r++) begin
       if (model.region_uses[r] < 2) begin
@@ -1092,6 +1398,9 @@ module shikoku_idu_tb;
       end
     end
     $display("pressure: %0d ops, %0d regions allocated fewer than two times", model.operations.size(), unused);
+    if (unused != 0) begin
+      bench_fail($sformatf("pressure: %0d regions allocated fewer than two times", unused));
+    end
     check_idle("pressure");
     check_counters("pressure");
   endtask
