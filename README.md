@@ -29,11 +29,11 @@ Skew and insertion are measured by the project's own check (`make clock-report`)
 
 ## 2 What is closed and what is open
 
-Closed: the specification, interface and review table in `doc/`, the full-size RTL with all 16 macros, the reference model and the twelve-run testbench (all runs pass), constraints for the `func` and `shift` modes, and the flow through placement with the floorplan, pin and scan checks. `signoff run signoff/shikoku_idu.toml --only lock,design,bench` passes, and the early check of the placed database (`--early`) passes its constraint and tap items.
+Closed: the specification, interface and review table in `doc/`, the full-size RTL with all 16 macros, the reference model and the twelve-run testbench (all runs pass), constraints for the `func` and `shift` modes, and the flow through placement with the floorplan, pin and scan checks. `signoff run signoff/shikoku_idu.toml --only lock,design,bench,mutants` passes, and the early check of the placed database (`--early`) passes its constraint and tap items.
 
 Open, each with its figure in `signoff/pending`:
 
-- Mutants: 25 of 30 caught on the default draw, against a bar of 26; 18 of 20 in control logic. The survivors are listed with their reasons.
+- Mutants meet both bars on the default draw (28 of 30, 18 of 20 in control logic), but another draw (`--seed 2`) catches 25 of 30, one under the bar: three age-matrix mutants in rare entry orders and two allocation-tree mutants survive there.
 - Setup after the tree: -183.0 ps at global route (r05). Detailed routing, the final database, GDS and every check that needs them (timing at all corners, electrical, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings on the final netlist) wait for the RTL fixes that r05 names.
 - Coverage, which runs from RTL freeze on. The RTL is not frozen yet.
 - The net `scan_en` has 8,631 loads and is not buffered by the flow yet.
