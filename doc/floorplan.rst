@@ -139,22 +139,29 @@ bus on M5 and M7.
 5 Power grid
 ============
 
-The grid has four levels.
+The grid has four levels, listed below.
 
 =====  ===========  =====================================  ==========================================
 Layer  Direction    Width and pitch                        Role
 =====  ===========  =====================================  ==========================================
 M1/M2  East-west    0.018 um, on every row boundary        Standard-cell rails
-M5     North-south  0.12 um, a pair every 2.16 um          Straps over rows and macros, joined to the rails and to the macros' M4 power pins
-M8     East-west    1.2 um, 4.32 um per net                Mesh joining M5 to M9
-M9     North-south  1.2 um, 4.32 um per net                Mesh and supply pins
+M5     North-south  0.12 um, a pair every 5.4 um           Straps over rows and macros, joined to the rails and to the macros' M4 power pins
+M8     East-west    1.6 um, 12.32 um per net               Mesh joining M5 to M9
+M9     North-south  1.6 um, 5.68 um per net                Mesh and supply pins
 =====  ===========  =====================================  ==========================================
 
-VDD and VSS straps alternate on M8 and M9, 2.16 um apart. On M9 the first VDD
-strap is centred at x 1.08 and the first VSS strap at x 3.24, giving 35 straps
-of each net. The M9 straps run the full height and are the block's supply
-pins. The drop is judged with feed points at their north and south ends, where
-the chip's grid joins. Signals use M2 to M7, and M8 and M9 carry power only.
+VDD and VSS straps alternate on M8 and M9, half a pitch apart, which gives 32
+M9 straps of each net. The M9 straps run the full height and are the block's
+supply pins. The drop is judged with feed points at their north and south
+ends, where the chip's grid joins. Signals use M2 to M7, and M8 and M9 carry
+power only.
+
+M5 reaches M8 through stacked vias at every crossing of the same net. Each
+stack is cut to eight rows of cuts at a 78 nm pitch, because its M6 pad is as
+tall as its cut array and the deck allows M6 at most 640 nm across; full
+arrays under the 1.6 um M8 straps left 1,536 nm pads (r08). M8 is kept to 13%
+per net, since every M8 strap adds a stack, and with it an M6 and M7
+blockage, at each M5 strap.
 
 The M9 width and pitch are derived for the limit of 2% static drop per rail
 at 0.7 V, which is 14 mV. The block draws about 30 mW in logic and 14.2 mW in
@@ -166,23 +173,22 @@ A strap of length H fed at both ends with its current I_s drawn evenly along
 it drops I_s R_s / 8 at its middle, where R_s is the sheet resistance times
 H / w. With N = W / p straps per net across the width W, the drop is
 I x 0.4 ohm x H x p / (8 x W x w), so the coverage w / p must be at least
-I x 0.4 x H / (8 x W x 10 mV), which is 26.4%. The coverage would be 18.8% if
-M9 took the whole 14 mV, and 12.8% for the logic power alone. The figures of
-the chosen straps are listed below.
+I x 0.4 x H / (8 x W x 10 mV), which is 26.1% on the frozen outline. The
+figures of the chosen straps are listed below.
 
 ==============================  ==================
 Quantity                        Value
 ==============================  ==================
 M9 sheet resistance             0.4 ohm per square
-Strap length H                  127 um
-Width W                         152 um
+Strap length H                  149.6 um
+Width W                         180.6 um
 Current per rail I              63.1 mA
-Strap width w, pitch p          1.2 um, 4.32 um
-Coverage per net                27.8%
-Straps per net                  35
-Current per strap               1.80 mA
-Resistance per strap            42.3 ohm
-Drop at the middle              9.5 mV (1.36%)
+Strap width w, pitch p          1.6 um, 5.68 um
+Coverage per net                28.2%
+Straps per net                  32
+Current per strap               1.97 mA
+Resistance per strap            37.4 ohm
+Drop at the middle              9.2 mV (1.32%)
 ==============================  ==================
 
 The power figures are assumptions of the requirements, so the drop figures

@@ -29,6 +29,11 @@ proc set_layer_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
+# Every legalization uses the same padding (see settings.tcl)
+proc apply_placement_padding {} {
+  set_placement_padding -global -left $::legal_pad_sites -right $::legal_pad_sites
+}
+
 proc apply_dont_use {} {
   foreach pattern $::dont_use_cells {
     set cells [get_lib_cells -quiet */$pattern]

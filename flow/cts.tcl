@@ -13,6 +13,7 @@ read_db $input_db
 read_constraints
 set_layer_parasitics
 apply_dont_use
+apply_placement_padding
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_routing_layer}-${max_routing_layer}
 
@@ -142,7 +143,7 @@ report_clock_figures 4_cts_tree
 # ============================================================================
 
 set repair_start [clock seconds]
-repair_design
+repair_design -slew_margin $repair_slew_margin
 if {$cts_repair_passes > 0} {
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_repair_passes \
     -repair_tns $cts_repair_tns_pct

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics
 apply_dont_use
+apply_placement_padding
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_routing_layer}-${max_routing_layer}
 

@@ -19,7 +19,7 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
 # about 15 minutes at this size, so by default the placer optimizes wire
 # length and congestion, and timing is repaired after the chains are stitched
 set stage_start [clock seconds]
-set placer_options [list -routability_driven -density $place_density -pad_left 1 -pad_right 1]
+set placer_options [list -routability_driven -density $place_density -pad_left $place_pad_sites -pad_right $place_pad_sites]
 if {$place_timing_driven} {
   lappend placer_options -timing_driven -keep_resize_below_overflow $place_keep_resize_overflow
 }
@@ -50,7 +50,7 @@ if {$place_repair_timing} {
 }
 
 set stage_start [clock seconds]
-set_placement_padding -global -left 0 -right 0
+apply_placement_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -52,8 +52,15 @@ set macro_clock_pins {clk rclk wclk}
 set cts_root_buffer       BUFx12f_ASAP7_75t_SL
 set cts_buffers           {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_clock_gate        ICGx2_ASAP7_75t_SL
+# Leaf clusters of at most 20 sinks within 50 um. A diameter of 30 um (r10's
+# first tree) took the skew at SS from 52.9 to 81.3 ps, over the limit.
 set cts_cluster_size      20
 set cts_cluster_diameter  50
+# Slew at the register clock pins, at SS, above which a leaf is split. The
+# limit is 60 ps at TT; one BUFx8 leaf of r08 drove 16 flops up to 47 um
+# away, at 96 to 103 ps at SS at global route, and the sign-off command
+# read 84.1 ps at TT on them. The next slowest pin was at 52.8 ps at SS.
+set clock_leaf_slew_ps    60.0
 
 # Buffer at the clock pins, so that the port's driver sees one input
 # and not the wire to the tree's root in the middle of the die
@@ -86,6 +93,10 @@ set cts_hold_margin       10
 set cts_repair_passes     [stage_file CTS_REPAIR_PASSES 100]
 set cts_repair_tns_pct    [stage_file CTS_REPAIR_TNS 5]
 set hold_buffer_limit_pct 10.0
+# Slew repair aims this far inside the limit: after r08's repair at global
+# route the sign-off command still found 648 pins over 0.32 ns at SS on
+# the routed wires (worst 0.428 ns)
+set repair_slew_margin    20
 set grt_repair_passes     [stage_file GRT_REPAIR_PASSES 100]
 set grt_repair_tns_pct    [stage_file GRT_REPAIR_TNS 10]
 
@@ -262,6 +273,78 @@ proc tap_position {inst} {
     set x [expr {[$box xMax] + $gap}]
   }
   return [list [expr {int($x)}] $pin_y]
+}
+
+# Clock leaves whose register pins see more than limit_ps of slew are
+# split: a second buffer of the same master, fed from the same net, takes
+# the half of the sinks beyond the median along the longer side of their
+# box, and stands at their centre (legalized later by the stage)
+proc split_slow_clock_leaves {clock limit_ps} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach pin [register_clock_pins $clock] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      set net [get_nets -of_objects $pin]
+      dict set slow [get_full_name $net] 1
+    }
+  }
+  set split 0
+  foreach net_name [dict keys $slow] {
+    set net [$block findNet $net_name]
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $sinks] < 2} {
+      utl::warn FLW 109 "clock net $net_name is slow but has no driver or one sink"
+      continue
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      utl::warn FLW 110 "clock net $net_name is slow, driven by [$master getName], not split"
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set far [lrange $points [expr {[llength $points] / 2}] end]
+    set name [$inst getName]_split
+    set clone [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    [$clone findITerm [[$driver getMTerm] getName]] connect $out
+    set cx 0
+    set cy 0
+    foreach point $far {
+      lassign $point x y iterm
+      $iterm disconnect
+      $iterm connect $out
+      incr cx $x
+      incr cy $y
+    }
+    $clone setLocation [expr {$cx / [llength $far]}] [expr {$cy / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    incr split
+    utl::info FLW 111 "clock leaf $net_name split: [llength $far] of [llength $sinks] sinks to $name"
+  }
+  return $split
 }
 
 proc new_clock_buffer {master name} {

@@ -46,11 +46,16 @@ proc corner_libs {corner vts} {
 }
 
 # Cells that no stage may use: the platform's weak and odd drives, plus
-# every flop without a scan twin, so that flops map to DFFHQNx1 only
+# every flop without a scan twin, so that flops map to DFFHQNx1 only.
+# The last four families have pins too close for the router's pin access:
+# after r08's second router iteration, 1,191 of the 1,869 M2 end-of-line
+# keep-out violations lay in them, at 0.62 a cell for AO221x1, 0.20 for
+# AO222x2, 0.19 for AO32x1 and 0.16 for OA222x2, against 0.02 for AO21x1.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
   SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* ASYNC_DFF* DHL* DLL*
   DFFHQNx2* DFFHQNx3*
+  AO221* AO222* AO32* OA222*
 }
 
 # ============================================================================
@@ -115,11 +120,21 @@ set rail_width       0.018
 set m5_strap_width   0.120
 set m5_strap_spacing 0.072
 set m5_strap_pitch   5.400
+# M9 carries the rail current from the feed points at the strap ends and
+# needs at least 26.1% of the width per net for 10 mV of drop; M8 only
+# spreads it across, and every M8 strap costs a via stack at each M5 strap
 set mesh_width       1.600
 set mesh_coverage    0.13
 set mesh_pitch       [expr {round($mesh_width / $mesh_coverage / 0.080) * 0.080}]
+set m9_coverage      0.28
+set m9_pitch         [expr {round($mesh_width / $m9_coverage / 0.080) * 0.080}]
 set cut_pitch_m6_m7  0.078
 set cut_pitch_m8_m9  0.114
+# The M5-to-M8 stacks land an M6 pad as tall as their cut array, and the
+# deck allows M6 640 nm across (M6.W.2 : Max. vertical width of M6): r08's
+# 20-row arrays gave 1,536 nm pads and 199 markers. Eight rows at the
+# 78 nm cut pitch make a 600 nm pad.
+set stack_max_rows   8
 
 # ============================================================================
 # Routing layers
@@ -144,3 +159,11 @@ set place_repair_timing         1
 set place_setup_margin          35
 set place_repair_passes         200
 set scan_chains_core            8
+# Sites added on each side of every cell in global placement, which
+# spreads the density, and in each legalization. r08 legalized without
+# padding, and M2 end-of-line keep-out was 10,521 of the 30,240 violations
+# of its first router iteration. r08's global-route database legalized
+# again with one site each side gave 27,174 violations at 80% of that
+# iteration against r08's 17,967, so legalization keeps none.
+set place_pad_sites             1
+set legal_pad_sites             0
