@@ -19,7 +19,7 @@ POST_PLACE    := flow/post_place.tcl
 
 OPENROAD_RUN   = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts route finish ci-flow ci clean clock-report signoff power-sources
+.PHONY: synth floorplan place cts route eco finish ci-flow ci clean clock-report signoff power-sources
 .PHONY: check-floorplan check-floorplan-selftest check-scan check-scan-selftest
 .PHONY: check-xprop check-xprop-selftest check-shares check-fill own-checks
 
@@ -49,6 +49,7 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(SETTINGS) flow/place.tc
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/cts.tcl
@@ -63,7 +64,12 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(POST_PLA
 	ROUTE_STEP=detail /usr/bin/time -f "route %e s, %M kB" -o $(BUILD_DIR)/logs/5_2_route.time \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_route.log flow/route.tcl
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/finish.tcl \
+# Timing repair on the routed wires, then a detailed route of the changed nets
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_route.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/eco.tcl
+	/usr/bin/time -f "eco %e s, %M kB" -o $(BUILD_DIR)/logs/5_3_eco.time \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_eco.log flow/eco.tcl
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_3_eco.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/finish.tcl \
                           scripts/stream_gds.py scripts/layout_picture.py
 	/usr/bin/time -f "finish %e s, %M kB" -o $(BUILD_DIR)/logs/6_finish.time \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl
