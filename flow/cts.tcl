@@ -67,6 +67,14 @@ foreach clock {core_clk reg_clk} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaves over the clock slew limit get a second buffer; early leaves get a
+# delay buffer, and early registers on a branch move down to a leaf
+if {[split_slow_clock_leaves core_clk $clock_leaf_slew_ps] > 0} {
+  estimate_parasitics -placement
+}
+delay_early_leaves core_clk $clock_early_window_ps $clock_delay_step_ps $clock_delay_buffer \
+  $clock_delay_rounds {estimate_parasitics -placement}
+
 # ============================================================================
 # Macro clock taps
 # ============================================================================

@@ -56,10 +56,19 @@ set cts_clock_gate        ICGx2_ASAP7_75t_SL
 # first tree) took the skew at SS from 52.9 to 81.3 ps, over the limit.
 set cts_cluster_size      20
 set cts_cluster_diameter  50
+# Registers more than 45 ps before the latest one at SS are brought later.
+# In r10's tree one register hung on a branch net at 223.6 ps, 70.8 ps
+# before the latest, and took the skew to 85.3 ps; moved to a leaf, the
+# skew was 59.4 ps.
+set clock_early_window_ps 45.0
+set clock_delay_step_ps   20.0
+set clock_delay_buffer    BUFx8_ASAP7_75t_SL
+set clock_delay_rounds    2
 # Slew at the register clock pins, at SS, above which a leaf is split. The
 # limit is 60 ps at TT; one BUFx8 leaf of r08 drove 16 flops up to 47 um
-# away, at 96 to 103 ps at SS at global route, and the sign-off command
-# read 84.1 ps at TT on them. The next slowest pin was at 52.8 ps at SS.
+# away, and the sign-off command read 84.1 ps at TT on them. The same leaf
+# in r10's tree reads 74.1 ps with this stage's estimate, and the next
+# slowest pin 47.7 ps.
 set clock_leaf_slew_ps    60.0
 
 # Buffer at the clock pins, so that the port's driver sees one input
@@ -345,6 +354,124 @@ proc split_slow_clock_leaves {clock limit_ps} {
     utl::info FLW 111 "clock leaf $net_name split: [llength $far] of [llength $sinks] sinks to $name"
   }
   return $split
+}
+
+# Leaves whose registers arrive more than window_ps before the latest
+# register get a buffer after their driver, and early registers on a
+# branch move to the nearest leaf below it. Rounds go on until none is
+# early or each early leaf would pass the latest by one more buffer.
+proc delay_early_leaves {clock window_ps step_ps buffer rounds refresh} {
+  set block [ord::get_db_block]
+  set ::clock_delay_count 0
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals {}
+    set pin_arrival {}
+    foreach pin [register_clock_pins $clock] {
+      set arrival [clock_arrival_ps $pin ss]
+      if {$arrival ne ""} {
+        lappend arrivals [list $arrival [get_full_name [get_nets -of_objects $pin]]]
+        dict set pin_arrival [get_full_name $pin] $arrival
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 0}]]
+    set low  {}
+    set high {}
+    foreach entry $arrivals {
+      lassign $entry arrival net_name
+      if {![dict exists $low $net_name]} {
+        dict set low  $net_name $arrival
+        dict set high $net_name $arrival
+      }
+      dict set low  $net_name [expr {min([dict get $low $net_name], $arrival)}]
+      dict set high $net_name [expr {max([dict get $high $net_name], $arrival)}]
+    }
+    # A leaf is delayed only while its last register stays a step short
+    # of the latest one
+    set early {}
+    dict for {net_name arrival} $low {
+      if {$arrival < $latest - $window_ps && [dict get $high $net_name] < $latest - $step_ps} {
+        dict set early $net_name 1
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    foreach net_name [dict keys $early] {
+      set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+      if {$net eq "NULL"} {
+        set net [$block findNet $net_name]
+      }
+      if {$net eq "NULL"} {
+        utl::warn FLW 114 "early clock net $net_name not found in the database"
+        continue
+      }
+      set driver   NULL
+      set children {}
+      set sinks    {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        set child_net NULL
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            set child_net [$output getNet]
+          }
+        }
+        if {$child_net ne "NULL"} {
+          lappend children [list [$iterm getInst] $child_net]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+
+      # On a branch, early registers move down to the nearest child's net
+      if {[llength $children] > 0} {
+        foreach iterm $sinks {
+          set pin_name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if {![dict exists $pin_arrival $pin_name] || [dict get $pin_arrival $pin_name] >= $latest - $window_ps} {
+            continue
+          }
+          lassign [$iterm getAvgXY] ok x y
+          set best {}
+          set best_distance 1e18
+          foreach child $children {
+            lassign [[lindex $child 0] getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [lindex $child 1]
+            }
+          }
+          $iterm disconnect
+          $iterm connect $best
+          incr inserted
+          utl::info FLW 115 "[[$iterm getInst] getName] moved from branch $net_name to [$best getName]"
+        }
+        continue
+      }
+      set name  [format "clock_delay_%d" [incr ::clock_delay_count]]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+      set feed  [odb::dbNet_create $block ${name}_in]
+      $feed setSigType CLOCK
+      $driver disconnect
+      $driver connect $feed
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $net
+      $delay setLocation {*}[[$driver getInst] getLocation]
+      $delay setPlacementStatus PLACED
+      incr inserted
+    }
+    uplevel #0 $refresh
+    utl::info FLW 113 [format "round %d: %d early clock nets, latest register at %.1f ps" \
+      $round [dict size $early] $latest]
+  }
+  return $inserted
 }
 
 proc new_clock_buffer {master name} {

@@ -50,18 +50,6 @@ if {$route_step in {all global}} {
   estimate_parasitics -global_routing
   report_stage_timing 5_1_grt_before_repair
   global_route -start_incremental
-
-  # Clock leaves over the slew limit on global-route wires get a second
-  # buffer, in rounds; the placement estimate of the tree stage reads the
-  # worst of r08's leaves at 58.7 ps, against 102.7 ps here
-  for {set round 1} {$round <= 3} {incr round} {
-    if {[split_slow_clock_leaves core_clk $clock_leaf_slew_ps] == 0} {
-      break
-    }
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-  }
   repair_design -slew_margin $repair_slew_margin
   if {$grt_repair_passes > 0} {
     repair_timing -setup -setup_margin $cts_setup_margin -max_passes $grt_repair_passes \
