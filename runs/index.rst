@@ -30,6 +30,9 @@ r08   76bcaa3     clock tree             +17.6       0          +6.8 (FF)  --   
 r08   76bcaa3     global route           -21.1       -98        -19.0 (FF) 0         --     81,716     10,396
 r08   76bcaa3     final, 2 route iters   -44.9 [2]   -303 [2]   -18.2 (FF) --        5,630  81,716     10,396
 r09   1f77769+    global route, stopped  --          --         --         26        --     --         --
+r10   791112d     placement              +30.6       0          +12.1      --        --     77,426     9,904
+r10   791112d     clock tree             +12.2       0          +6.7 (FF)  --        --     82,921     10,451
+r10   791112d     global route           +19.8       0          -6.0 (FF)  0         --     83,575     10,518
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.

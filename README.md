@@ -4,7 +4,7 @@ Shikoku-IDU is the out-of-order tensor instruction dispatch unit of one inferenc
 
 ![Routed layout, run r08](runs/pictures/layout_small.png)
 
-The design is not signed off. The RTL is frozen, and run r08 on the frozen outline took it to a final database and GDS, with its detailed route stopped after the router's second iteration (5,630 violations left), so that `make signoff` could run once on the whole design however dirty. That run ended in SIGNOFF FAIL; section 3 gives what it found.
+The design is not signed off. The RTL is frozen, and run r08 on the frozen outline took it to a final database and GDS, with its detailed route stopped after the router's second iteration (5,630 violations left), so that `make signoff` could run once on the whole design however dirty. That run ended in SIGNOFF FAIL; section 3 gives what it found. Run r10 (commit 791112d) carries the fixes that r08's findings called for (section 3) and is being routed: it reached global route with +19.8 ps of setup slack at SS and no overflow, and its detailed route left 3,390 violations after the router's second iteration, against 5,630 in r08. The figures below stay those of r08 until r10 has been through `make signoff`.
 
 ## 1 Targets and results
 
@@ -42,6 +42,7 @@ Open, each with its figure in `signoff/pending`:
 - The final netlist of r08 could not be read: 32 nets of the macro clock taps carried their buffer's name. Gate-level simulation of it (the synthesized netlist passes all 12 runs), equivalence, the RTL match, structure, crossings, power, IR drop, the parasitics of those nets and the scan shift simulation did not run. The flow now names those nets apart and stops on such a clash (6aaadf7).
 - Routing: 5,697 rule violations and 282 shorts after two router iterations, and 428 deck markers on the 61 windows checked, among them 199 of the M6 maximum width, 28 of V7 enclosure and 18 of V6 spacing, which the command traces to the grid's via arrays. M2 was 61% used at global route; a full route needs less demand there, and r09 showed that tighter M2 and M3 adjustments alone overflow M6, so the fix belongs in the placement.
 - Timing: setup -44.9 ps at SS, hold -18.2 ps at FF on scan inputs, slew over 0.32 ns on 648 pins at SS, clock slew 84.1 ps at TT on 16 pins. The ECO stage script (`flow/eco.tcl`) is written but has not run.
+- Changes since r08, in r10 and not yet signed off: the cell families AO221, AO222, AO32 and OA222 are barred (after r08's second router iteration they held 1,191 of the 1,869 M2 end-of-line keep-out violations); the grid's M5-to-M8 via stacks are cut to eight rows, so that their M6 pads stay within the deck's 640 nm; the M9 straps cover 28.2% per net, as the drop derivation in the floorplan note needs (they were at 13%); slew repair aims 20% inside the limit; the tree stage splits the slow in_clk leaf and brings early registers later (r10's tree: skew 59.4 ps at SS, 67.1 ps at FF); and the ECO stage now runs in the make chain. Legalization padding was tried on r08's database and made the router's first iteration worse (41,574 violations against 30,240), so it is not used. See `runs/r10_pin_access_and_tree.rst`.
 - Mutant survivors. Default draw: a constant bit of the rename source select, `regions_short` stuck at 0 in the rename hold, `prefer_odd` of a queue, and `rows_waiting` in the sequencer. With `--seed 2`: a term of the pick tree that needs regions 0 to 219 all out of the free vector, which cannot happen with at most about 200 regions out; an age-matrix change that only delays a free; bit 22 of the pair counter, which needs 4.2 million pairs; a payload read enable whose extra reads no output uses; and the instruction buffer's empty flag, which can only raise `STATUS.idle` for one cycle that no test reads. The bench takes `QUEUE_ENTRIES` = 12 as a constant in its full-queue check.
 - The design is about 72,000 cells against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
 - CI takes about 25 minutes with four threads, over the 20-minute aim.
