@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/post_place.tcl
 
-set input_db   [stage_file FINISH_INPUT $build_dir/5_3_eco.odb]
+set input_db   [stage_file FINISH_INPUT $build_dir/5_route.odb]
 set final_base [stage_file FINISH_OUTPUT $build_dir/6_final]
 
 read_corner_views
