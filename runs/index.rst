@@ -33,6 +33,7 @@ r09   1f77769+    global route, stopped  --          --         --         26   
 r10   791112d     placement              +30.6       0          +12.1      --        --     77,426     9,904
 r10   791112d     clock tree             +12.2       0          +6.7 (FF)  --        --     82,921     10,451
 r10   791112d     global route           +19.8       0          -6.0 (FF)  0         --     83,575     10,518
+r10   d0e4758     final, clean route     -21.9 [3]   -103 [3]   -1.4 (FF)  --        0      83,575     10,518
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.
@@ -47,6 +48,9 @@ flow's own check of unconstrained endpoints (a cut constraint file).
 on r08). The DRC column gives the detailed router's count after its second
 iteration; the sign-off command counted 5,697 routing-rule violations and 428
 deck markers on 61 of 304 windows.
+
+[3] From the sign-off command (``make signoff`` on r10). The router left no
+violation, and the command's routing, DRC (61 windows) and LVS checks passed.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run. It
 is written by ``make signoff SIGNOFF_ARGS=--record`` and is not edited by
