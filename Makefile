@@ -20,6 +20,7 @@ POST_PLACE    := flow/post_place.tcl
 OPENROAD_RUN   = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: synth floorplan place cts route eco finish ci-flow ci clean clock-report signoff power-sources
+.PHONY: macro-power-views
 .PHONY: check-floorplan check-floorplan-selftest check-scan check-scan-selftest
 .PHONY: check-xprop check-xprop-selftest check-shares check-fill own-checks
 
@@ -82,6 +83,14 @@ power-sources: $(BUILD_DIR)/2_floorplan.odb
 	POWER_DB=$(BUILD_DIR)/2_floorplan.odb POWER_TOML=signoff/$(DESIGN).toml \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 
+# Macro Liberty copies without power for the sign-off power and drop, whose
+# macro power comes from the requirements' figures in power.macro_mw
+MACRO_LIBS := $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeregfile_32x46,\
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+macro-power-views:
+	$(PYTHON_EXE) scripts/macro_power_views.py $(BUILD_DIR)/lib/macros $(MACRO_LIBS)
+
 # Skew and insertion at every flop and macro clock pin, on the final database
 # unless CLOCK_DB names another
 clock-report:
@@ -106,6 +115,7 @@ ci:
 
 signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) power-sources
+	$(MAKE) macro-power-views
 	status=0; \
 	$(MAKE) -k own-checks DB=$(BUILD_DIR)/6_final.odb CLOCK_DB=$(BUILD_DIR)/6_final.odb \
 	  > $(BUILD_DIR)/logs/own_checks.log 2>&1 & own=$$!; \

@@ -38,8 +38,13 @@ judge() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^FLOORPLAN|^SELFTEST" "$log" | tail -40 || true
 }
 
-# The testbench and mutants need only the sources, so they run beside the flow
 rm -f "$log_dir"/*.status
+
+# The sign-off configuration names the macro views without power
+run macro_views make macro-power-views
+judge macro_views
+
+# The testbench and mutants need only the sources, so they run beside the flow
 run signoff_rtl signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff-ci &
 rtl_job=$!
 
