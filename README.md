@@ -47,7 +47,7 @@ Open, each with its figure in `signoff/pending`:
 - Timing: setup -21.9 ps at SS on 9 endpoints (instruction-buffer `read_valid` into the sequencer's `dec_op0`), hold -1.4 ps at FF on one macro read address, and two pins at 0.3257 and 0.3239 ns of slew at SS (limit 0.32). The ECO stage (`flow/eco.tcl`, `make eco`) repairs hold on the routed database, but its detailed route reported 3.2 million violations on r10 and was stopped; it is out of the make chain until that is understood.
 - Mutant survivors. Default draw: a constant bit of the rename source select, `regions_short` stuck at 0 in the rename hold, `prefer_odd` of a queue, and `rows_waiting` in the sequencer. With `--seed 2`: a term of the pick tree that needs regions 0 to 219 all out of the free vector, which cannot happen with at most about 200 regions out; an age-matrix change that only delays a free; bit 22 of the pair counter, which needs 4.2 million pairs; a payload read enable whose extra reads no output uses; and the instruction buffer's empty flag, which can only raise `STATUS.idle` for one cycle that no test reads. The bench takes `QUEUE_ENTRIES` = 12 as a constant in its full-queue check.
 - The design is about 74,500 cells after synthesis against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
-- CI takes about 25 minutes with four threads, over the 20-minute aim.
+- CI took about 14 minutes with four threads on a clean clone of 872a0a3 on an idle machine, within the 20-minute aim, and about 25 minutes beside a routing run.
 
 ## 4 Test
 
@@ -55,7 +55,7 @@ The test command is the one that CI runs:
 
     make ci
 
-It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed, and takes about 25 minutes with four threads. `.ci/run` installs any missing plain tool and then runs the same command.
+It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed, and takes about 14 minutes with four threads on an idle machine. `.ci/run` installs any missing plain tool and then runs the same command.
 
 `make signoff` rebuilds the design to GDS and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r10 it took about three and a half hours to the GDS with 8 threads to placement and 14 after (detailed route 6,042 s over eight iterations), and about 20 minutes for the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
 
