@@ -65,14 +65,12 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(POST_PLA
 	ROUTE_STEP=detail /usr/bin/time -f "route %e s, %M kB" -o $(BUILD_DIR)/logs/5_2_route.time \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_route.log flow/route.tcl
 
-# Timing repair on the routed wires, then a detailed route of the changed
-# nets. Kept out of the chain: on r10 its detailed route reported 3.2
-# million violations at 80% of its first iteration and was stopped.
+# Timing repair on the routed wires and a detailed route of the changed nets
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_route.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/eco.tcl
 	/usr/bin/time -f "eco %e s, %M kB" -o $(BUILD_DIR)/logs/5_3_eco.time \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_eco.log flow/eco.tcl
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/finish.tcl \
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_3_eco.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/finish.tcl \
                           scripts/stream_gds.py scripts/layout_picture.py
 	/usr/bin/time -f "finish %e s, %M kB" -o $(BUILD_DIR)/logs/6_finish.time \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl
@@ -116,6 +114,7 @@ ci:
 signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) power-sources
 	$(MAKE) macro-power-views
+	$(MAKE) views
 	status=0; \
 	$(MAKE) -k own-checks DB=$(BUILD_DIR)/6_final.odb CLOCK_DB=$(BUILD_DIR)/6_final.odb \
 	  > $(BUILD_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
@@ -126,7 +125,8 @@ signoff: $(BUILD_DIR)/6_final.gds
 
 # Every own check, on DB (the placed database unless given)
 own-checks: check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
-            check-xprop check-xprop-selftest check-shares check-fill clock-report
+            check-xprop check-xprop-selftest check-shares check-fill clock-report \
+            check-views check-views-selftest
 
 # ============================================================================
 # Own checks, on the placed database until the final one exists
@@ -160,8 +160,15 @@ check-xprop-selftest:
 check-shares:
 	SHARES_DB=$(DB) $(OPENROAD) -no_init -no_splash -exit scripts/cell_shares.tcl
 
+# Extracted parasitics when the final database is checked
+FILL_SPEF ?= $(if $(filter %6_final.odb,$(DB)),$(BUILD_DIR)/6_final.spef)
+
 check-fill:
-	FILL_DB=$(DB) $(OPENROAD) -no_init -no_splash -exit scripts/fill_bus_check.tcl
+	FILL_DB=$(DB) FILL_SPEF=$(FILL_SPEF) FILL_CORNER=SS $(OPENROAD) -no_init -no_splash -exit scripts/fill_bus_check.tcl
+	FILL_DB=$(DB) FILL_SPEF=$(FILL_SPEF) FILL_CORNER=FF $(OPENROAD) -no_init -no_splash -exit scripts/fill_bus_check.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Hand-off views and other rule sets
+-include mk/*.mk

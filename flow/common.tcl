@@ -24,6 +24,16 @@ proc read_views {} {
 proc set_layer_parasitics {} {
   source $::platform_dir/setRC.tcl
 
+  # Calibration of the global-route estimate against the extraction
+  set platform_rc [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $platform_rc] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]
+        && [dict exists $::layer_cap_scale $layer]} {
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * [dict get $::layer_cap_scale $layer]}]
+    }
+  }
+  close $platform_rc
+
   # The platform gives M8 and M9 no resistance, which stops grid analysis
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10

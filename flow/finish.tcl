@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/post_place.tcl
 
-set input_db   [stage_file FINISH_INPUT $build_dir/5_route.odb]
+set input_db   [stage_file FINISH_INPUT $build_dir/5_3_eco.odb]
 set final_base [stage_file FINISH_OUTPUT $build_dir/6_final]
 
 read_corner_views
@@ -79,7 +79,7 @@ utl::info FLW 141 "GDS and picture took [expr {[clock seconds] - $stream_start}]
 # Final timing on extracted parasitics
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics $final_base.spef
 report_clock_figures 6_final
 report_stage_timing 6_final
 report_figures 6_final

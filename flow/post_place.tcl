@@ -108,10 +108,22 @@ set hold_buffer_limit_pct 10.0
 set repair_slew_margin    20
 set grt_repair_passes     [stage_file GRT_REPAIR_PASSES 100]
 set grt_repair_tns_pct    [stage_file GRT_REPAIR_TNS 10]
+# Setup margin at global route. On r10 the worst path at sign-off (the
+# instruction buffer's read_valid into the sequencer's dec_op0) read +24.1
+# ps on the global-route estimate and -21.9 ps extracted. With the layer
+# capacitance calibrated (layer_cap_scale) the estimate reads -6.4 ps, and
+# the margin covers the 15.5 ps left and the spread of single nets
+# (runs/r11_timing_correlation.rst).
+set grt_setup_margin      40
+# Hold margin at global route, above the 8 ps hold uncertainty; the macro
+# input pins' hold checks are the library's and take no derate
+set grt_hold_margin       15
+set grt_repair_rounds     [stage_file GRT_REPAIR_ROUNDS 2]
 
 # ECO on the routed database, against extracted parasitics
 set eco_setup_margin      5
 set eco_hold_margin       5
+set eco_slew_margin       5
 set eco_repair_passes     [stage_file ECO_REPAIR_PASSES 50]
 set eco_repair_tns_pct    [stage_file ECO_REPAIR_TNS 100]
 
@@ -622,6 +634,54 @@ proc worst_path_slack {corner side} {
     return 0.0
   }
   return [get_property $path slack]
+}
+
+# Extracted parasitics for every corner. extract_parasitics in a session
+# with several corners annotates none of them: on r10's routed database
+# report_parasitic_annotation found 85,117 unannotated drivers after it, and
+# the stage read setup +200.7 ps and hold -33.3 ps at SS on wire-less nets,
+# where the sign-off command found -21.9 ps and +24.5 ps. The same
+# extraction written to SPEF and read back for each corner gives the
+# command's figures to 0.1 ps (runs/r11_timing_correlation.rst).
+proc extract_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+  tee -variable annotation_log {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> missing]} {
+    utl::error FLW 160 "report_parasitic_annotation gave no count of unannotated drivers"
+  }
+  # Drivers on nets without wires (ties and abutted pins) stay unannotated:
+  # 452 of 85,117 on r10
+  set drivers [llength [get_nets -hierarchical *]]
+  if {$missing > 0.01 * $drivers} {
+    utl::error FLW 161 "$missing of about $drivers drivers have no extracted parasitics"
+  }
+  utl::info FLW 162 "extracted parasitics read for [join $::corner_names {, }]; $missing drivers unannotated"
+}
+
+# Legalizes new and resized cells with the clock tree's buffers, gates and
+# taps held in place, so that the tree's arrivals stay as timed
+proc legalize_around_clock_tree {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  utl::info FLW 163 "legalized with [llength $held] clock tree cells held"
 }
 
 proc report_stage_timing {stage} {

@@ -45,22 +45,33 @@ if {$route_step in {all global}} {
     utl::error FLW 127 "global route left $overflow overflow; see reports/5_1_grt_first_congestion.txt"
   }
 
-  # Repair on global-route parasitics, then route the changed nets again
+  # Repair on global-route parasitics, then route the changed nets again.
+  # A second round repairs what the legalization and the new routes of the
+  # first took back (r10: hold -6.0 ps at FF after a repair to +10.0 ps).
   set repair_start [clock seconds]
   estimate_parasitics -global_routing
   report_stage_timing 5_1_grt_before_repair
-  global_route -start_incremental
-  repair_design -slew_margin $repair_slew_margin
-  if {$grt_repair_passes > 0} {
-    repair_timing -setup -setup_margin $cts_setup_margin -max_passes $grt_repair_passes \
-      -repair_tns $grt_repair_tns_pct
+  for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin $repair_slew_margin
+    if {$grt_repair_passes > 0} {
+      repair_timing -setup -setup_margin $grt_setup_margin -max_passes $grt_repair_passes \
+        -repair_tns $grt_repair_tns_pct
+    }
+    repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $hold_buffer_limit_pct
+    legalize_around_clock_tree
+    set overflow [global_route_logged 5_1_grt -end_incremental \
+      -congestion_report_file $build_dir/reports/5_1_grt_congestion_final.rpt \
+      -allow_congestion -verbose]
+    estimate_parasitics -global_routing
+    set setup_after [worst_path_slack ss max]
+    set hold_after  [expr {min([worst_path_slack ss min], [worst_path_slack ff min])}]
+    utl::info FLW 128 [format "repair round %d at global route: setup %.1f ps at SS, hold %.1f ps" \
+      $round $setup_after $hold_after]
+    if {$setup_after >= $grt_setup_margin / 2.0 && $hold_after >= $grt_hold_margin / 2.0} {
+      break
+    }
   }
-  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_limit_pct
-  detailed_placement
-  check_placement -verbose
-  set overflow [global_route_logged 5_1_grt -end_incremental \
-    -congestion_report_file $build_dir/reports/5_1_grt_congestion_final.rpt \
-    -allow_congestion -verbose]
   utl::info FLW 121 "repair at global route took [expr {[clock seconds] - $repair_start}] s"
 
   estimate_parasitics -global_routing
@@ -95,7 +106,7 @@ if {$route_step in {all detail}} {
   write_db $output_db
 
   # Parasitics after the checkpoint, which the extraction would change
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed_parasitics $build_dir/5_route.spef
   report_clock_figures 5_route
   report_stage_timing 5_route
   report_figures 5_route

@@ -144,6 +144,19 @@ set min_routing_layer       M2
 set max_routing_layer       M7
 set min_clock_routing_layer M4
 
+# Capacitance scale on the platform's layer RC, which only the global-route
+# estimate reads. On r10 the extraction gave nets of 5 to 40 fF 6 to 11%
+# more capacitance than the global-route estimate (runs/r11_timing_correlation.rst),
+# and those run mostly on M4 to M7. With 1.10 there, the estimate of those
+# nets came within 3% and the worst path's slack moved from +24.1 to -6.4 ps
+# against -21.9 ps extracted; shorter nets are overestimated and stay so.
+set layer_cap_scale {
+  M4 1.10
+  M5 1.10
+  M6 1.10
+  M7 1.10
+}
+
 # ============================================================================
 # Placement
 # ============================================================================

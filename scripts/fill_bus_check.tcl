@@ -4,9 +4,11 @@
 
 # Run from the repository root:
 #   FILL_DB=build/shikoku_idu/6_final.odb openroad -no_init -no_splash -exit scripts/fill_bus_check.tcl
-# FILL_SPEF reads extracted parasitics in place of the placement estimate.
+# FILL_SPEF reads extracted parasitics in place of the placement estimate,
+# and FILL_CORNER (SS or FF) sets the corner.
 # FILL_IN_BUDGET_PS, FILL_OUT_BUDGET_PS and FILL_THROUGH_BUDGET_PS may
-# tighten the budgets, never relax them.
+# tighten the budgets, never relax them, and FILL_HOLD_MARGIN_PS (at least
+# 0) raises the hold slack required.
 
 # ============================================================================
 # Budgets
@@ -69,19 +71,27 @@ foreach input [list $database $sdc_file flow/settings.tcl] {
     result 0 input "missing $input"
   }
 }
-if {[info exists ::env(FILL_SPEF)] && ![file isfile $::env(FILL_SPEF)]} {
+if {[info exists ::env(FILL_SPEF)] && $::env(FILL_SPEF) ne "" && ![file isfile $::env(FILL_SPEF)]} {
   result 0 input "missing $::env(FILL_SPEF)"
 }
 if {$failures > 0} {
   finish
 }
 
-# Kit and macro views of the slow corner, as the flow reads them
+# Kit and macro views of one corner, as the flow reads them
 if {![info exists ::env(BUILD_DIR)]} {
   set ::env(BUILD_DIR) build/shikoku_idu
 }
 source flow/settings.tcl
-foreach lib [concat [corner_libs SS $vt_names] $macro_libs] {
+set corner SS
+if {[info exists ::env(FILL_CORNER)]} {
+  set corner $::env(FILL_CORNER)
+}
+if {$corner ni {SS FF}} {
+  result 0 input "FILL_CORNER=$corner is neither SS nor FF"
+  finish
+}
+foreach lib [concat [corner_libs $corner $vt_names] $macro_libs] {
   read_liberty $lib
 }
 read_db $database
@@ -172,21 +182,21 @@ result [expr {[llength $other_layer] == 0}] fill_pin_layers \
   "[expr {$count - [llength $other_layer]}] of $count pairs on one layer[expr {[llength $other_layer] ? ", not [lindex $other_layer 0]" : ""}]"
 
 # ============================================================================
-# Timing at the slow corner
+# Timing
 # ============================================================================
 
 # A built tree is recognised by the tree builder's buffer names
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 source $platform_dir/setRC.tcl
 tee -variable sdc_log [list source $sdc_file]
-if {[info exists ::env(FILL_SPEF)]} {
+if {[info exists ::env(FILL_SPEF)] && $::env(FILL_SPEF) ne ""} {
   read_spef $::env(FILL_SPEF)
   set parasitics "parasitics from $::env(FILL_SPEF)"
 } else {
   estimate_parasitics -placement
   set parasitics "parasitics estimated from placement"
 }
-result 1 constraints "$sdc_file at SS, [expr {$::clock_tree_built ? "propagated" : "ideal"} ] clocks, $parasitics"
+result 1 constraints "$sdc_file at $corner, [expr {$::clock_tree_built ? "propagated" : "ideal"} ] clocks, $parasitics"
 
 set west_cells [get_cells -quiet {u_fill_west.*}]
 set east_cells [get_cells -quiet {u_fill_east.*}]
@@ -244,8 +254,33 @@ proc budget_paths {item from to stage_prefix stage_side} {
   result [expr {$worst >= $required && [llength $strays] == 0}] $item $text
 }
 
+# Worst hold slack of one group
+set hold_margin_ps 0.0
+if {[info exists ::env(FILL_HOLD_MARGIN_PS)]} {
+  set hold_margin_ps $::env(FILL_HOLD_MARGIN_PS)
+  if {![string is double -strict $hold_margin_ps] || $hold_margin_ps < 0} {
+    result 0 budgets "FILL_HOLD_MARGIN_PS=$hold_margin_ps is not a number at or above 0"
+    finish
+  }
+}
+
+proc hold_paths {item from to} {
+  set paths [find_timing_paths -from $from -to $to -path_delay min -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    result 0 ${item}_hold "no constrained path"
+    return
+  }
+  set path [lindex $paths 0]
+  set slack_ps [expr {[$path slack] * 1e12}]
+  result [expr {$slack_ps >= $::hold_margin_ps}] ${item}_hold \
+    [format "worst hold slack %.1f ps at %s" $slack_ps [get_full_name [$path pin]]]
+}
+
 budget_paths fill_in_to_west  $fill_in    $west_cells u_fill_west. end
 budget_paths east_to_fill_out $east_cells $fill_out   u_fill_east. start
 budget_paths west_to_east     $west_cells $east_cells u_fill_east. end
+hold_paths   fill_in_to_west  $fill_in    $west_cells
+hold_paths   east_to_fill_out $east_cells $fill_out
+hold_paths   west_to_east     $west_cells $east_cells
 
 finish

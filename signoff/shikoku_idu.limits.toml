@@ -84,3 +84,14 @@ max    = 520
 [[goal]]
 figure = "bench_max_issue_latency_cycles"
 max    = 10
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 184.896 x 154.032 um, 1.2 wide to 1 high at 52% utilization of the
+# frozen cell and macro area; it stays unchanged to sign-off.
+[[goal]]
+figure = "die_area_um2"
+min    = 28479.0
+max    = 28481.0
