@@ -20,9 +20,9 @@ POST_PLACE    := flow/post_place.tcl
 OPENROAD_RUN   = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: synth floorplan place cts route eco finish ci-flow ci clean clock-report signoff power-sources
-.PHONY: macro-power-views
+.PHONY: macro-power-views pin-tables
 .PHONY: check-floorplan check-floorplan-selftest check-scan check-scan-selftest
-.PHONY: check-xprop check-xprop-selftest check-shares check-fill own-checks
+.PHONY: check-xprop check-xprop-selftest check-shares check-fill check-fill-selftest own-checks
 
 # ============================================================================
 # Stages
@@ -89,6 +89,11 @@ MACRO_LIBS := $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeregfile_32x46
 macro-power-views:
 	$(PYTHON_EXE) scripts/macro_power_views.py $(BUILD_DIR)/lib/macros $(MACRO_LIBS)
 
+# Fill-bus and engine pin tables of the integration notes, from the final
+# database
+pin-tables:
+	PIN_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/pin_tables.tcl
+
 # Skew and insertion at every flop and macro clock pin, on the final database
 # unless CLOCK_DB names another
 clock-report:
@@ -114,7 +119,7 @@ ci:
 signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) power-sources
 	$(MAKE) macro-power-views
-	$(MAKE) views
+	$(MAKE) -j 4 views
 	status=0; \
 	$(MAKE) -k own-checks DB=$(BUILD_DIR)/6_final.odb CLOCK_DB=$(BUILD_DIR)/6_final.odb \
 	  > $(BUILD_DIR)/logs/own_checks.log 2>&1 & own=$$!; \
@@ -125,7 +130,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 
 # Every own check, on DB (the placed database unless given)
 own-checks: check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
-            check-xprop check-xprop-selftest check-shares check-fill clock-report \
+            check-xprop check-xprop-selftest check-shares check-fill check-fill-selftest clock-report \
             check-views check-views-selftest
 
 # ============================================================================
@@ -166,6 +171,14 @@ FILL_SPEF ?= $(if $(filter %6_final.odb,$(DB)),$(BUILD_DIR)/6_final.spef)
 check-fill:
 	FILL_DB=$(DB) FILL_SPEF=$(FILL_SPEF) FILL_CORNER=SS $(OPENROAD) -no_init -no_splash -exit scripts/fill_bus_check.tcl
 	FILL_DB=$(DB) FILL_SPEF=$(FILL_SPEF) FILL_CORNER=FF $(OPENROAD) -no_init -no_splash -exit scripts/fill_bus_check.tcl
+
+# A hold margin beyond the fill bus's slack must fail its hold item
+check-fill-selftest:
+	FILL_DB=$(DB) FILL_SPEF=$(FILL_SPEF) FILL_CORNER=FF FILL_HOLD_MARGIN_PS=1000 \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/fill_bus_check.tcl > $(BUILD_DIR)/logs/fill_selftest.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|FILL BUS" $(BUILD_DIR)/logs/fill_selftest.log; \
+	  test $$status -ne 0 && grep -q "^FAIL  fill_in_to_west_hold" $(BUILD_DIR)/logs/fill_selftest.log \
+	  && echo "SELFTEST PASS fill-bus hold check failed as it should"
 
 clean:
 	rm -rf $(BUILD_DIR)

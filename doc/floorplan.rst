@@ -10,79 +10,96 @@ Shikoku-IDU floorplan
 1 Outline
 =========
 
-The outline is a rectangle 1.2 wide to 1 high at 52% utilization. About
-6,400 um2 of cells and 3,626 um2 of macros give (6,400 + 3,626) / 0.52, about
-19,300 um2, or 152 x 127 um. This size is an estimate from the cell count of
-the Shikoku-IDU specification, section 15. At RTL freeze the measured cell
-area fixed the die at 184.896 x 154.032 um (specification, section 15.3),
-and every coordinate below scales with it. Coordinates are in
-um from the south-west corner, and x runs east.
+The die is 184.896 um wide and 154.032 um high, 1.2 wide to 1 high. The core
+is inset 2.16 um on every side and runs from (2.160, 2.160) to
+(182.736, 151.740), which gives 554 rows of 0.270 um with sites 0.054 um
+wide. The outline was fixed at RTL freeze from the measured cell area at 52%
+utilization, as the Shikoku-IDU specification, section 15.3, derives, and it
+stays unchanged to sign-off. Coordinates are in um from the south-west corner
+of the die, and x runs east.
 
 Data flows from north to south, and the fill bus crosses from west to east.
 The die is divided into three bands.
 
-* The north band holds the four instruction-buffer macros in a row under the
-  command pins, the two sequence-table macros at the north-west and north-east
-  corners, the decoders between them and the register interface at the
-  north-east.
-* The middle band holds rename and the reader counts at the centre, with the
-  two reorder-buffer macros on either side of rename, north of the fill-bus
-  rows. The fill stages sit at the west and east edges.
-* The south band holds the four queues in engine order (mat, vec, ld, st from
-  west to east), each in a quarter of the width with its two payload macros
-  against the south edge.
+* The north band, above y 109.7, holds the two sequence-table macros in the
+  north-west and north-east corners and the four instruction-buffer macros in
+  two pairs under the command pins. The command input registers lie under the
+  command pins, the sequencer beside the west sequence-table macro, and the
+  register port under its own pins at the north-east. The 36.1 um gap between
+  the two buffer pairs is left to the decoders.
+* The middle band holds the two reorder-buffer macros at y 74.9 to 102.9,
+  with rename between them. Rename's reader counts and region state spread
+  over most of the band. The fill rows lie at its south end, from y 26.1 to
+  71.0, with the fill stages against the west and east edges.
+* The south band holds the four queues in engine order (``mat``, ``vec``,
+  ``ld``, ``st`` from west to east). Each queue has a quarter of the core
+  width, 45.144 um, with its two payload macros at the ends of its quarter
+  against the south edge of the core. The queue logic reaches north into the
+  fill rows.
+
+The routed layout of run r10 is shown below. The floorplan, macros, pins and
+grid are those of every run on the frozen outline.
+
+.. figure:: ../runs/pictures/layout_small.png
+   :alt: Routed layout of Shikoku-IDU
+
+   Routed layout of run r10, north up. Macros are blue and pins red.
 
 2 Macros
 ========
 
-Macros are placed R0 or MY, so that their pins, which lie on the macro's west
-side on M4 in R0, face the logic they serve. Each macro has a 2 um halo. A
-macro sits flush with a core edge, or leaves rows tall enough for tap cells.
-The positions below are estimates for the 152 x 127 um outline and are
-snapped to the placement grid by the floorplan script.
+The pins of each macro lie on its west side on M4 when it is placed R0, so
+each macro is placed R0 or MY to turn its pins towards the logic it serves.
+Macro origins snap to a grid of 0.432 um in x and 0.048 um in y, and each
+macro has a 2 um halo. The macros measure 16.720 x 42.000 um
+(``fakeram_256x64``), 8.360 x 28.000 um (``fakeregfile_64x64``) and
+6.080 x 16.800 um (``fakeregfile_32x46``).
 
-=====================  =====================  ===========  =====  ===========  ====================
-Macro                  Type                   x            y      Orient.      Pins face
-=====================  =====================  ===========  =====  ===========  ====================
-Sequence table 0       ``fakeram_256x64``     0.00         85.00  MY           Decoders (east)
-Sequence table 1       ``fakeram_256x64``     135.28       85.00  R0           Decoders (west)
-Instruction buffer 0   ``fakeregfile_64x64``  48.28        99.00  MY           Channel to buffer 1
-Instruction buffer 1   ``fakeregfile_64x64``  65.64        99.00  R0           Channel to buffer 0
-Instruction buffer 2   ``fakeregfile_64x64``  78.00        99.00  MY           Channel to buffer 3
-Instruction buffer 3   ``fakeregfile_64x64``  95.36        99.00  R0           Channel to buffer 2
-Reorder buffer 0       ``fakeregfile_64x64``  40.00        66.00  MY           Rename (east)
-Reorder buffer 1       ``fakeregfile_64x64``  103.64       66.00  R0           Rename (west)
-Queue q, even entries  ``fakeregfile_32x46``  38q + 3.00   0.00   MY           Queue q logic (east)
-Queue q, odd entries   ``fakeregfile_32x46``  38q + 28.92  0.00   R0           Queue q logic (west)
-=====================  =====================  ===========  =====  ===========  ====================
+The placed macros are listed below from north to south and from west to east.
+The x and y columns give the lower-left corner of the placed macro, as in
+DEF.
 
-The instruction-buffer row spans x 48.28 to 103.72, centred on the command
-pins. Buffers 1 and 2 stand back to back 4 um apart, which their two halos
-fill. Between each queue's payload macros lies 19.8 um of queue logic.
+====================  =================================================  =====================  =======  =======  ======  =====
+Use                   Instance                                           Type                   x        y        Orient  Pins
+====================  =================================================  =====================  =======  =======  ======  =====
+Sequence table 0      ``u_front.u_sequencer.g_bank[0].u_table.u_macro``  ``fakeram_256x64``     2.160    109.728  MY      East
+Instruction buffer 0  ``u_front.u_ibuf.g_macro[0].u_rows.u_macro``       ``fakeregfile_64x64``  45.360   123.696  MY      East
+Instruction buffer 1  ``u_front.u_ibuf.g_macro[1].u_rows.u_macro``       ``fakeregfile_64x64``  65.664   123.696  MY      East
+Instruction buffer 2  ``u_front.u_ibuf.g_macro[2].u_rows.u_macro``       ``fakeregfile_64x64``  110.160  123.696  R0      West
+Instruction buffer 3  ``u_front.u_ibuf.g_macro[3].u_rows.u_macro``       ``fakeregfile_64x64``  130.464  123.696  R0      West
+Sequence table 1      ``u_front.u_sequencer.g_bank[1].u_table.u_macro``  ``fakeram_256x64``     165.888  109.728  R0      West
+Reorder buffer 0      ``u_rename.u_rob.g_bank[0].u_bank.u_macro``        ``fakeregfile_64x64``  62.208   74.928   MY      East
+Reorder buffer 1      ``u_rename.u_rob.g_bank[1].u_bank.u_macro``        ``fakeregfile_64x64``  114.048  74.928   R0      West
+Payload, mat, even    ``u_queue_mat.g_payload[0].u_payload.u_macro``     ``fakeregfile_32x46``  2.160    2.160    MY      East
+Payload, mat, odd     ``u_queue_mat.g_payload[1].u_payload.u_macro``     ``fakeregfile_32x46``  41.040   2.160    R0      West
+Payload, vec, even    ``u_queue_vec.g_payload[0].u_payload.u_macro``     ``fakeregfile_32x46``  47.520   2.160    MY      East
+Payload, vec, odd     ``u_queue_vec.g_payload[1].u_payload.u_macro``     ``fakeregfile_32x46``  85.968   2.160    R0      West
+Payload, ld, even     ``u_queue_ld.g_payload[0].u_payload.u_macro``      ``fakeregfile_32x46``  92.448   2.160    MY      East
+Payload, ld, odd      ``u_queue_ld.g_payload[1].u_payload.u_macro``      ``fakeregfile_32x46``  130.896  2.160    R0      West
+Payload, st, even     ``u_queue_st.g_payload[0].u_payload.u_macro``      ``fakeregfile_32x46``  137.376  2.160    MY      East
+Payload, st, odd      ``u_queue_st.g_payload[1].u_payload.u_macro``      ``fakeregfile_32x46``  176.256  2.160    R0      West
+====================  =================================================  =====================  =======  =======  ======  =====
 
-The channel on a macro's pin side must hold about five hold buffers per
-input. The table below sizes it with the kit's ``HB1xp67`` buffer (0.058 um2)
-at 70% density along the pin edge.
-
-=====================  ======  =========  ============  =============
-Macro                  Inputs  Pin edge   Buffer area   Channel depth
-=====================  ======  =========  ============  =============
-``fakeram_256x64``     75      42.0 um    21.9 um2      0.75 um
-``fakeregfile_64x64``  144     28.0 um    42.0 um2      2.14 um
-``fakeregfile_32x46``  106     16.8 um    30.9 um2      2.63 um
-=====================  ======  =========  ============  =============
-
-Each pin side therefore keeps at least 3 um of rows beyond its halo. Where two
-pin sides face each other, as in the instruction-buffer row, the channel is
-9 um.
+Instruction buffer 0 faces the back of buffer 1 across an 11.9 um channel,
+and buffer 3 faces the back of buffer 2 across the same. Buffers 1 and 2 face
+each other across the 36.1 um centre gap. The reorder-buffer macros face
+each other across the 43.5 um that rename takes. Each queue's payload macros
+face each other across 32.4 to 32.8 um of queue logic, and neighbouring queues'
+macros stand back to back 0.4 um apart. The hold buffers of a macro's inputs
+need at most 2.7 um of rows along its pin edge, so every pin side has room for
+them. Macros against the north and east edges of the core stand back from
+them by less than one grid step.
 
 3 Pins
 ======
 
-Pins sit on the outline edges. North and south pins use M5 and M7
-alternately, west and east pins M4 and M6 alternately. The order on each edge
-is given below, west to east on the north and south edges and south to north
-on the west and east edges.
+The 1,278 signal pins sit on the die edges, 380 on the north edge, 320 on the
+south edge and 289 each on the west and east edges. North and south pins use
+M5 (0.024 um wide) and M7 (0.032 um wide) in turn, and west and east pins M4
+(0.024 um) and M6 (0.032 um) in turn. Every pin is 0.5 um long and centred on
+a track of its layer. The pin groups are listed below, west to east on the
+north and south edges and south to north on the west and east edges, with
+the span of their centres.
 
 .. list-table::
    :header-rows: 1
@@ -90,51 +107,59 @@ on the west and east edges.
 
    * - Edge
      - Order
-     - Span (estimate)
+     - Span (um)
    * - North
-     - ``scan_en``, ``scan_in[0..8]``, ``scan_out[0..8]``, ``core_rst_n``
-     - x 22 to 26
+     - ``core_rst_n``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]``
+       for k from 0 to 8
+     - x 7.404 to 31.440
    * - North
-     - ``cmd_valid``, ``cmd_data[0..127]``, ``core_clk``,
-       ``cmd_data[128..255]``, ``cmd_ready``
-     - x 51 to 101
+     - ``cmd_data[0..127]``, ``cmd_valid``, ``core_clk``, ``cmd_ready``,
+       ``cmd_data[128..255]``
+     - x 36.972 to 136.848
    * - North
-     - ``reg_req``, ``reg_we``, ``reg_addr[0..31]``, ``reg_wdata[0..31]``,
-       ``reg_ack``, ``reg_rdata[0..31]``, ``reg_rst_n``, ``reg_clk``
-     - x 110 to 130
+     - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[0..31]``,
+       ``reg_wdata[0..31]``, ``reg_ack``, ``reg_rdata[0..31]``
+     - x 142.380 to 175.632
+   * - North
+     - ``reg_clk``
+     - x 178.448
    * - South
-     - For each engine E in the order mat, vec, ld, st: ``iss_E_valid``,
-       ``iss_E_op[0..69]``, ``cmp_E_valid``, ``cmp_E_region[0..7]``
-     - x 38q + 11 to 38q + 27 for engine q
+     - For each engine E in the order ``mat``, ``vec``, ``ld``, ``st``:
+       ``iss_E_valid``, ``iss_E_op[0..69]``, ``cmp_E_valid``,
+       ``cmp_E_region[0..7]``
+     - x 11.244 to 38.224, 56.364 to 83.344, 101.532 to 128.528 and
+       146.652 to 173.648
    * - West
      - ``fill_in_valid``, ``fill_in_data[0..287]``
-     - y 34.08 to 61.73
+     - y 26.076 to 70.956
    * - East
      - ``fill_out_valid``, ``fill_out_data[0..287]``
-     - y 34.08 to 61.73
+     - y 26.076 to 70.956
 
-North and south pins are spaced 0.192 um apart, so each layer carries one pin
-every 0.384 um, which is 8 M5 tracks or 6 M7 tracks. ``core_clk`` sits at the
-centre of the command pins (x 76), and ``reg_clk`` at the north-east end of
-the register pins. Command data bits 64k to 64k+63 lie near
-instruction-buffer macro k, and each engine's pins lie over its queue.
+The pins of a group are spread evenly over its span and moved to the nearest
+track of their layer, so their spacing varies by a few tracks. A pin keeps at
+least one free track to its neighbour on the same layer. ``core_clk`` is on
+M7 at the centre of the die, between ``cmd_valid`` and ``cmd_ready``, and
+``reg_clk`` on M7 east of the register pins. Command data bits 64k to 64k+63
+lie near instruction-buffer macro k, and each engine's pins lie between its
+payload macros. The positions of the fill-bus and engine pins are tabulated
+in the Shikoku-IDU integration notes, sections 6 and 7.
 
 4 Fill-bus rows and layers
 ==========================
 
-Fill pin k (0 for the valid bit, i+1 for data bit i) sits at
-y = 34.080 + 0.096 k on both the west and east edges, on M4 for even k and on
-M6 for odd k. Each layer then carries one pin every 0.192 um, which is 4 M4
-tracks or 3 M6 tracks, so the same positions lie on track on both edges and a
-neighbour abuts without a jog. The 289 pins fill the rows from y 34.08 to
-61.73.
+Fill pin k (0 for the valid bit, i+1 for data bit i) lies on M4 for even k
+and on M6 for odd k, at the same height on the west and east edges. The 289
+pins are spread from 16% to 46% of the core height and moved onto the tracks
+of their layer, 0.048 um apart on M4 and 0.064 um on M6. Neighbouring pins
+are therefore 0.108 to 0.204 um apart, 0.156 um on average, from y 26.076 to
+70.956. Since both edges use the same positions, a neighbour abuts without a
+jog.
 
-The fill wires run straight from west to east on the layer of their pins. The west
-stage occupies about 10 um next to the west edge and the east stage about
-10 um next to the east edge, both within those rows. No macro or halo lies
-under the rows, because the payload macros and their halos end at y 18.8 and
-the reorder-buffer halos begin at y 64.0. The north-south dispatch wires cross the
-bus on M5 and M7.
+The data registers of the west and east fill stages lie within about 9 um of
+their edge, between y 24 and 72. No macro or halo lies under the fill rows,
+because the payload macros and their halos end at y 20.96 and the
+reorder-buffer halos begin at y 72.93.
 
 5 Power grid
 ============
@@ -151,16 +176,16 @@ M9     North-south  1.6 um, 5.68 um per net                Mesh and supply pins
 =====  ===========  =====================================  ==========================================
 
 VDD and VSS straps alternate on M8 and M9, half a pitch apart, which gives 32
-M9 straps of each net. The M9 straps run the full height and are the block's
-supply pins. The drop is judged with feed points at their north and south
-ends, where the chip's grid joins. Signals use M2 to M7, and M8 and M9 carry
-power only.
+M9 straps of each net. The M9 straps run the full height of the core, from
+y 2.151 to 151.749, and are the block's supply pins. The drop is judged with
+feed points at their north and south ends, where the chip's grid joins.
+Signals use M2 to M7, and M8 and M9 carry power only.
 
 M5 reaches M8 through stacked vias at every crossing of the same net. Each
 stack is cut to eight rows of cuts at a 78 nm pitch, because its M6 pad is as
-tall as its cut array and the deck allows M6 at most 640 nm across; full
-arrays under the 1.6 um M8 straps left 1,536 nm pads (r08). M8 is kept to 13%
-per net, since every M8 strap adds a stack, and with it an M6 and M7
+tall as its cut array and the deck allows M6 at most 640 nm across. Full
+arrays under the 1.6 um M8 straps left 1,536 nm pads in run r08. M8 is kept to
+13% per net, since every M8 strap adds a stack, and with it an M6 and M7
 blockage, at each M5 strap.
 
 The M9 width and pitch are derived for the limit of 2% static drop per rail
@@ -192,24 +217,4 @@ Drop at the middle              9.2 mV (1.32%)
 ==============================  ==================
 
 The power figures are assumptions of the requirements, so the drop figures
-are estimates. The sign-off IR analysis judges the
-whole grid.
-
-6 Macro clock latencies
-=======================
-
-The clock tree reaches each macro clock pin earlier than the flops by the
-macro's assumed internal insertion delay, so that the macro's internal clock
-lines up with the flops. The skew and insertion figures add the latency to
-the pin arrival, and the values below are handed over with the views.
-
-=====================  =========  ==========  ===============
-Macro type             Instances  Clock pins  Assumed latency
-=====================  =========  ==========  ===============
-``fakeram_256x64``     2          2           80 ps
-``fakeregfile_64x64``  6          12          60 ps
-``fakeregfile_32x46``  8          16          50 ps
-=====================  =========  ==========  ===============
-
-The clock tree balances all 30 macro clock pins, and the skew and insertion
-check measures each of them.
+are estimates. The sign-off IR analysis judges the whole grid.
