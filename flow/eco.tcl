@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl   Timing ECO on the routed database
+# eco.tcl   Threshold-swap timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -14,27 +14,109 @@ set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics
 apply_dont_use
-apply_placement_padding
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
-  -clock ${min_clock_routing_layer}-${max_routing_layer}
 
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-proc eco_misses {} {
-  list [worst_path_slack ss max] \
-    [expr {min([worst_path_slack ss min], [worst_path_slack ff min])}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+# The ECO only swaps cells for their twins of another threshold flavour,
+# which have the same outline, pins and obstructions, so every wire stays
+# as routed and no router runs. A repair that adds buffers needs a new
+# detailed route, and on r10 that route broke down in its first iteration
+# (3.2 and 1.5 million violations in two attempts, runs/r12_eco_and_release.rst).
+# Slowest first: RVT, LVT, SLVT (an INVx1 at SS rises in 9.9, 8.0 and
+# 6.7 ps into the smallest load of the Liberty tables)
+set flavour_order {R L SL}
+
+proc flavour_of {master_name} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> flavour]} {
+    return $flavour
+  }
+  return ""
 }
 
-proc wired_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr count
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-  return $count
+  foreach box [$master getObstructions] {
+    lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+# Twin of the instance's master one flavour faster (+1) or slower (-1), or
+# NULL where there is none, it is barred, or its layout differs
+proc vt_twin {inst step} {
+  set name [[$inst getMaster] getName]
+  set flavour [flavour_of $name]
+  if {$flavour eq ""} {
+    return NULL
+  }
+  set index [expr {[lsearch $::flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavour_order]} {
+    return NULL
+  }
+  set twin_name [regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_[lindex $::flavour_order $index]"]
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    return NULL
+  }
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $twin_name]} {
+      return NULL
+    }
+  }
+  if {[footprint $twin] ne [footprint [$inst getMaster]]} {
+    return NULL
+  }
+  return $twin
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Standard cells of a path, from its end back to its start
+proc path_cells {path_end} {
+  set cells {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [on_clock_net $inst] || $inst in $cells} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc slack_through {inst side corner} {
+  set paths [find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]]] \
+               -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc worst_hold {} {
+  expr {min([worst_path_slack ss min], [worst_path_slack ff min])}
+}
+
+proc eco_misses {} {
+  list [worst_path_slack ss max] [worst_hold] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
 # ============================================================================
@@ -47,107 +129,123 @@ lassign [eco_misses] setup hold slews caps
 utl::info FLW 155 [format "before the ECO: setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance misses" \
   $setup $hold $slews $caps]
 
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
-  file copy -force $input_db $output_db
-  utl::info FLW 156 "nothing to repair; the routed database is the ECO's output"
-  report_clock_figures 5_3_eco
-  report_stage_timing 5_3_eco
-  report_figures 5_3_eco
-  exit
+set swaps {}
+proc record_swap {inst from} {
+  lappend ::swaps [list [$inst getName] $from [[$inst getMaster] getName]]
 }
 
 # ============================================================================
-# Repair
+# Setup: faster twins along each failing path
 # ============================================================================
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set wired_before [wired_nets]
-
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes \
-  -repair_tns $eco_repair_tns_pct
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit_pct
-
-# Only new and resized cells may move in the legalization
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Each cell of a failing path, from its end, becomes one flavour faster
+# until the path meets the margin, unless that breaks hold through it
+set hold_floor [expr {min(0.0, $hold)}]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set failing [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_path_count \
+                 -endpoint_path_count 1 -sort_by_slack -slack_max $eco_setup_margin]
+  if {[llength $failing] == 0} {
+    break
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-utl::info FLW 150 "[llength $changed] new or resized instances"
-
-# ============================================================================
-# Wires of the changed nets
-# ============================================================================
-
-# Every net on a new, resized or moved instance loses its wires. The global
-# router is left out: its incremental pass on a database read from disk
-# unroutes every net it marks dirty without a message, and on r10 it took
-# thousands of nets' wires away (3.2 million violations in the detailed
-# route). The nets that the repair creates or splits carry guides of their
-# own, which the check below confirms.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation] \
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-      dict set touched [$net getName] $net
+  foreach path_end $failing {
+    set endpoint [get_full_name [$path_end pin]]
+    foreach inst [path_cells $path_end] {
+      set worst [find_timing_paths -to $endpoint -path_delay max -scenes ss -group_path_count 1]
+      if {[get_property [lindex $worst 0] slack] >= $eco_setup_margin} {
+        break
+      }
+      set twin [vt_twin $inst 1]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set from [$inst getMaster]
+      $inst swapMaster $twin
+      if {min([slack_through $inst min ss], [slack_through $inst min ff]) < $hold_floor} {
+        $inst swapMaster $from
+        continue
+      }
+      record_swap $inst [$from getName]
     }
   }
 }
-set unguided {}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# ============================================================================
+# Hold: slower twins along each failing path
+# ============================================================================
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set failing {}
+  foreach corner $corner_names {
+    lappend failing {*}[find_timing_paths -path_delay min -scenes $corner -group_path_count $eco_path_count \
+                          -endpoint_path_count 1 -sort_by_slack -slack_max $eco_hold_margin]
   }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided $name
+  if {[llength $failing] == 0} {
+    break
   }
-}
-set wired [wired_nets]
-utl::info FLW 151 "[dict size $touched] nets routed again; $wired of $wired_before nets keep their wires"
-if {[llength $unguided] > 0} {
-  utl::error FLW 157 "[llength $unguided] changed nets have no route guides, for example [lindex $unguided 0]"
-}
-if {$wired_before - $wired > [dict size $touched]} {
-  utl::error FLW 158 "[expr {$wired_before - $wired}] nets lost their wires for [dict size $touched] changed"
+  foreach path_end $failing {
+    set endpoint [get_full_name [$path_end pin]]
+    foreach inst [path_cells $path_end] {
+      set worst [expr {min([get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes ss] 0] slack],
+                           [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes ff] 0] slack])}]
+      if {$worst >= $eco_hold_margin} {
+        break
+      }
+      set twin [vt_twin $inst -1]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set from [$inst getMaster]
+      $inst swapMaster $twin
+      if {[slack_through $inst max ss] < $eco_setup_margin} {
+        $inst swapMaster $from
+        continue
+      }
+      record_swap $inst [$from getName]
+    }
+  }
 }
 
 # ============================================================================
-# Detailed route of the changed nets
+# Slew: faster drivers of the failing pins
 # ============================================================================
 
-# Nets that keep their wires are left alone in the router's first
-# iterations, so only the changed nets and their neighbours are routed
-detailed_route \
-  -output_drc      $build_dir/reports/5_3_eco_drc.rpt \
-  -droute_end_iter $droute_end_iteration \
-  -verbose         1
-set violations [drc_marker_count $build_dir/reports/5_3_eco_drc.rpt]
-utl::info FLW 152 "$violations detailed-route violations after the ECO"
+tee -variable slew_log {report_check_types -max_slew -violators}
+foreach line [split $slew_log \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  while {[set twin [vt_twin $driver 1]] ne "NULL"} {
+    set from [$driver getMaster]
+    $driver swapMaster $twin
+    if {min([slack_through $driver min ss], [slack_through $driver min ff]) < 0} {
+      $driver swapMaster $from
+      break
+    }
+    record_swap $driver [$from getName]
+  }
+}
+
+# ============================================================================
+# Checkpoint and figures
+# ============================================================================
+
+set report [open $build_dir/reports/5_3_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $report [format "%-60s %-28s -> %s" {*}$swap]
+}
+close $report
+utl::info FLW 150 "[llength $swaps] threshold swaps (reports/5_3_eco_swaps.txt)"
 write_db $output_db
 
-extract_routed_parasitics $build_dir/5_3_eco.spef
 lassign [eco_misses] setup hold slews caps
 utl::info FLW 159 [format "after the ECO: setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance misses" \
   $setup $hold $slews $caps]
@@ -155,6 +253,6 @@ report_clock_figures 5_3_eco
 report_stage_timing 5_3_eco
 report_figures 5_3_eco
 utl::info FLW 153 "eco stage took [expr {[clock seconds] - $stage_start}] s"
-if {$violations > 0} {
-  utl::error FLW 154 "the ECO's detailed route left $violations violations"
+if {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0} {
+  utl::warn FLW 154 "misses remain after the ECO and are left to sign-off"
 }

@@ -124,8 +124,8 @@ set grt_repair_rounds     [stage_file GRT_REPAIR_ROUNDS 2]
 set eco_setup_margin      5
 set eco_hold_margin       5
 set eco_slew_margin       5
-set eco_repair_passes     [stage_file ECO_REPAIR_PASSES 50]
-set eco_repair_tns_pct    [stage_file ECO_REPAIR_TNS 100]
+set eco_rounds            [stage_file ECO_ROUNDS 3]
+set eco_path_count        [stage_file ECO_PATH_COUNT 200]
 
 # ============================================================================
 # Routing and fill

@@ -34,6 +34,7 @@ r10   791112d     placement              +30.6       0          +12.1      --   
 r10   791112d     clock tree             +12.2       0          +6.7 (FF)  --        --     82,921     10,451
 r10   791112d     global route           +19.8       0          -6.0 (FF)  0         --     83,575     10,518
 r10   d0e4758     final, clean route     -21.9 [3]   -103 [3]   -1.4 (FF)  --        0      83,575     10,518
+r11   4042c80+    global route, stopped  +38.2       0          +14.1 (FF) 0         --     84,817     10,610
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.

@@ -93,3 +93,29 @@ With the M4-to-M7 capacitance of the platform's layer RC scaled by 1.10
 (``layer_cap_scale`` in ``flow/settings.tcl``), the estimate on the same
 database reads -6.4 ps for the worst path and 276.2 ps for the slew pin, so
 both are repaired at global route.
+
+4 Run
+=====
+
+r11 took r10's tree database (``4_cts.odb``) through global route on the
+working tree between commits 4042c80 and abf0994: the global-route stage of
+abf0994, without the capacitance scale and with a setup margin of 50 ps, a
+hold margin of 15 ps and the clock tree's cells held in the legalization.
+One repair round was enough.
+
+=====================================  ===========  ===========
+Global route                           r10          r11
+=====================================  ===========  ===========
+Setup at SS (ps)                       +19.8        +38.2
+Hold at FF (ps)                        -6.0         +14.1
+Overflow                               0            0
+Cells                                  83,575       84,817
+Cell area (um2)                        10,517.6     10,609.6
+Hold buffers (share of cell area)      3.02%        3.83%
+Repair time (s)                        519          1,317
+=====================================  ===========  ===========
+
+Holding the tree in place kept the hold repair: r10 repaired hold to +10.0 ps
+and read -6.0 ps after the legalization and new routes, r11 repaired to
++15.0 ps and kept +14.1 ps. r11 was stopped at the start of its detailed
+route, since r12 runs the whole flow with the calibrated estimate.
