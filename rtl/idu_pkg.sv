@@ -13,6 +13,9 @@ package idu_pkg;
   localparam int ENGINE_ST      = 3;
   localparam int ENGINE_CREDITS = 16;
 
+  // Issue queue entries of each engine, even and within 12 to 32
+  localparam int QUEUE_ENTRIES_DEFAULT = 12;
+
   // Buffers and regions
   localparam int LOGICAL_BITS = 6;
   localparam int NUM_LOGICAL  = 64;

@@ -5,7 +5,7 @@
 module shikoku_idu
   import idu_pkg::*;
 #(
-  parameter int QUEUE_ENTRIES = 12
+  parameter int QUEUE_ENTRIES = QUEUE_ENTRIES_DEFAULT
 ) (
   // Command
   input  logic                  cmd_valid,
