@@ -44,7 +44,11 @@ proc footprint {master} {
       }
     }
   }
+  # Obstructions on the implant layers name the flavour and are left out
   foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
+      continue
+    }
     lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return [lsort $shapes]
@@ -67,8 +71,10 @@ proc vt_twin {inst step} {
   if {$twin eq "NULL"} {
     return NULL
   }
+  # A barred family stays usable for a cell already in it, since scan flops
+  # (SDF*) are barred only to keep them out of synthesis and repair
   foreach pattern $::dont_use_cells {
-    if {[string match $pattern $twin_name]} {
+    if {[string match $pattern $twin_name] && ![string match $pattern $name]} {
       return NULL
     }
   }
@@ -88,17 +94,34 @@ proc on_clock_net {inst} {
   return 0
 }
 
-# Standard cells of a path, from its end back to its start
-proc path_cells {path_end} {
-  set cells {}
-  foreach pin [lreverse [[$path_end path] pins]] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [on_clock_net $inst] || $inst in $cells} {
-      continue
+# Failing paths as endpoint names with the names of their standard cells,
+# from the end back to the start. Path objects die at the next timing
+# query, so nothing else is kept.
+proc failing_paths {side corner margin count} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count $count \
+                      -endpoint_path_count 1 -sort_by_slack -slack_max $margin] {
+    set cells {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [on_clock_net $inst]} {
+        continue
+      }
+      if {[$inst getName] ni $cells} {
+        lappend cells [$inst getName]
+      }
     }
-    lappend cells $inst
+    lappend found [list [get_full_name [$path_end pin]] $cells]
   }
-  return $cells
+  return $found
+}
+
+proc endpoint_slack {endpoint side corner} {
+  set paths [find_timing_paths -to $endpoint -path_delay $side -scenes $corner -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
 }
 
 proc slack_through {inst side corner} {
@@ -123,7 +146,18 @@ proc eco_misses {} {
 # Timing on the routed wires
 # ============================================================================
 
-extract_routed_parasitics $build_dir/5_3_eco_before.spef
+# ECO_PARASITICS=placement times a database without wires, for a trial of
+# the swaps on an earlier stage's database. The estimate is read back from
+# SPEF, as the extraction is, because a swap drops a net's estimate but
+# keeps its SPEF parasitics.
+if {[stage_file ECO_PARASITICS extracted] eq "placement"} {
+  estimate_parasitics -placement -spef_file $build_dir/5_3_eco_estimate.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/5_3_eco_estimate_$corner.spef
+  }
+} else {
+  extract_routed_parasitics $build_dir/5_3_eco_before.spef
+}
 report_stage_timing 5_3_eco_before
 lassign [eco_misses] setup hold slews caps
 utl::info FLW 155 [format "before the ECO: setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance misses" \
@@ -134,33 +168,47 @@ proc record_swap {inst from} {
   lappend ::swaps [list [$inst getName] $from [[$inst getMaster] getName]]
 }
 
+# Takes back every swap from the given index on, when a phase as a whole
+# made the worst slack it works on, or the other one, worse
+proc undo_swaps {first} {
+  foreach swap [lreverse [lrange $::swaps $first end]] {
+    lassign $swap name from
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $from]
+  }
+  utl::warn FLW 158 "[expr {[llength $::swaps] - $first}] swaps taken back, since the phase made a worst slack worse"
+  set ::swaps [lrange $::swaps 0 [expr {$first - 1}]]
+}
+
 # ============================================================================
 # Setup: faster twins along each failing path
 # ============================================================================
 
 # Each cell of a failing path, from its end, becomes one flavour faster
-# until the path meets the margin, unless that breaks hold through it
+# while the path misses the margin. A swap stays only if the endpoint
+# gains and hold through the cell stays above the floor.
 set hold_floor [expr {min(0.0, $hold)}]
+set phase_start [llength $swaps]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set failing [find_timing_paths -path_delay max -scenes ss -group_path_count $eco_path_count \
-                 -endpoint_path_count 1 -sort_by_slack -slack_max $eco_setup_margin]
+  set failing [failing_paths max ss $eco_setup_margin $eco_path_count]
   if {[llength $failing] == 0} {
     break
   }
-  foreach path_end $failing {
-    set endpoint [get_full_name [$path_end pin]]
-    foreach inst [path_cells $path_end] {
-      set worst [find_timing_paths -to $endpoint -path_delay max -scenes ss -group_path_count 1]
-      if {[get_property [lindex $worst 0] slack] >= $eco_setup_margin} {
+  foreach item $failing {
+    lassign $item endpoint cells
+    foreach name $cells {
+      set before [endpoint_slack $endpoint max ss]
+      if {$before >= $eco_setup_margin} {
         break
       }
+      set inst [$block findInst $name]
       set twin [vt_twin $inst 1]
       if {$twin eq "NULL"} {
         continue
       }
       set from [$inst getMaster]
       $inst swapMaster $twin
-      if {min([slack_through $inst min ss], [slack_through $inst min ff]) < $hold_floor} {
+      if {[endpoint_slack $endpoint max ss] <= $before + 0.1
+          || min([slack_through $inst min ss], [slack_through $inst min ff]) < $hold_floor} {
         $inst swapMaster $from
         continue
       }
@@ -168,35 +216,48 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 }
+lassign [eco_misses] setup_after hold_after
+if {$setup_after < $setup || $hold_after < $hold_floor} {
+  undo_swaps $phase_start
+}
+lassign [eco_misses] setup hold
+utl::info FLW 156 [format "setup swaps: %d, setup %.1f ps, hold %.1f ps" \
+  [expr {[llength $swaps] - $phase_start}] $setup $hold]
 
 # ============================================================================
 # Hold: slower twins along each failing path
 # ============================================================================
 
+# The capturing register is left as it is, since a slower flavour has a
+# longer hold time. A swap stays only if the endpoint gains and setup
+# through the cell keeps the margin, or what it had.
+set phase_start [llength $swaps]
+set hold_before $hold
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set failing {}
   foreach corner $corner_names {
-    lappend failing {*}[find_timing_paths -path_delay min -scenes $corner -group_path_count $eco_path_count \
-                          -endpoint_path_count 1 -sort_by_slack -slack_max $eco_hold_margin]
+    lappend failing {*}[failing_paths min $corner $eco_hold_margin $eco_path_count]
   }
   if {[llength $failing] == 0} {
     break
   }
-  foreach path_end $failing {
-    set endpoint [get_full_name [$path_end pin]]
-    foreach inst [path_cells $path_end] {
-      set worst [expr {min([get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes ss] 0] slack],
-                           [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes ff] 0] slack])}]
-      if {$worst >= $eco_hold_margin} {
+  foreach item $failing {
+    lassign $item endpoint cells
+    foreach name [lrange $cells 1 end] {
+      set before [expr {min([endpoint_slack $endpoint min ss], [endpoint_slack $endpoint min ff])}]
+      if {$before >= $eco_hold_margin} {
         break
       }
+      set inst [$block findInst $name]
       set twin [vt_twin $inst -1]
       if {$twin eq "NULL"} {
         continue
       }
+      set setup_through [slack_through $inst max ss]
       set from [$inst getMaster]
       $inst swapMaster $twin
-      if {[slack_through $inst max ss] < $eco_setup_margin} {
+      set after [expr {min([endpoint_slack $endpoint min ss], [endpoint_slack $endpoint min ff])}]
+      if {$after <= $before + 0.1 || [slack_through $inst max ss] < min($eco_setup_margin, $setup_through)} {
         $inst swapMaster $from
         continue
       }
@@ -204,16 +265,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 }
+lassign [eco_misses] setup_after hold_after
+if {$hold_after < $hold_before || $setup_after < min($eco_setup_margin, $setup)} {
+  undo_swaps $phase_start
+}
+lassign [eco_misses] setup hold
+utl::info FLW 157 [format "hold swaps: %d, setup %.1f ps, hold %.1f ps" \
+  [expr {[llength $swaps] - $phase_start}] $setup $hold]
 
 # ============================================================================
 # Slew: faster drivers of the failing pins
 # ============================================================================
 
 tee -variable slew_log {report_check_types -max_slew -violators}
+set slew_pins 0
 foreach line [split $slew_log \n] {
   if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
   }
+  incr slew_pins
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] == 0} {
     continue
@@ -232,6 +302,10 @@ foreach line [split $slew_log \n] {
     }
     record_swap $driver [$from getName]
   }
+}
+
+if {$slews > 0 && $slew_pins == 0} {
+  utl::error FLW 164 "$slews slew misses counted, but no line of report_check_types could be read"
 }
 
 # ============================================================================

@@ -121,9 +121,8 @@ set grt_hold_margin       15
 set grt_repair_rounds     [stage_file GRT_REPAIR_ROUNDS 2]
 
 # ECO on the routed database, against extracted parasitics
-set eco_setup_margin      5
-set eco_hold_margin       5
-set eco_slew_margin       5
+set eco_setup_margin      [stage_file ECO_SETUP_MARGIN 5]
+set eco_hold_margin       [stage_file ECO_HOLD_MARGIN 5]
 set eco_rounds            [stage_file ECO_ROUNDS 3]
 set eco_path_count        [stage_file ECO_PATH_COUNT 200]
 
