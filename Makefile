@@ -65,10 +65,12 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(POST_PLA
 	ROUTE_STEP=detail /usr/bin/time -f "route %e s, %M kB" -o $(BUILD_DIR)/logs/5_2_route.time \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_2_route.log flow/route.tcl
 
-# Timing repair on the routed wires and a detailed route of the changed nets
+# Threshold swaps on the routed wires: the list, then the routed database
+# with the list applied
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_route.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/eco.tcl
 	/usr/bin/time -f "eco %e s, %M kB" -o $(BUILD_DIR)/logs/5_3_eco.time \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_eco.log flow/eco.tcl
+	ECO_STEP=apply $(OPENROAD_RUN) -log $(BUILD_DIR)/logs/5_3_eco_apply.log flow/eco.tcl
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_3_eco.odb $(SDC) $(SETTINGS) $(POST_PLACE) flow/finish.tcl \
                           scripts/stream_gds.py scripts/layout_picture.py

@@ -8,6 +8,38 @@ source flow/post_place.tcl
 set input_db  [stage_file ECO_INPUT  $build_dir/5_route.odb]
 set output_db [stage_file ECO_OUTPUT $build_dir/5_3_eco.odb]
 
+# ============================================================================
+# Swaps into the routed database
+# ============================================================================
+
+# The second session applies the swap list to a fresh copy of the routed
+# database, because extract_parasitics drops the router's patches from the
+# one in memory (r12: 18,224 V1 enclosure and 7,329 M3 corner-spacing
+# markers at sign-off)
+if {[stage_file ECO_STEP swaps] eq "apply"} {
+  read_db $input_db
+  set block [ord::get_db_block]
+  set swap_file [open $build_dir/reports/5_3_eco_swaps.txt]
+  set applied 0
+  foreach line [split [read $swap_file] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    lassign $fields name from arrow to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from || $arrow ne "->"} {
+      utl::error FLW 165 "swap line does not match the routed database: $line"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr applied
+  }
+  close $swap_file
+  write_db $output_db
+  utl::info FLW 166 "$applied threshold swaps written into $output_db"
+  exit
+}
+
 read_corner_views
 read_db $input_db
 set ::clock_tree_built 1
@@ -318,7 +350,6 @@ foreach swap $swaps {
 }
 close $report
 utl::info FLW 150 "[llength $swaps] threshold swaps (reports/5_3_eco_swaps.txt)"
-write_db $output_db
 
 lassign [eco_misses] setup hold slews caps
 utl::info FLW 159 [format "after the ECO: setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance misses" \

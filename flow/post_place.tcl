@@ -297,8 +297,9 @@ proc tap_position {inst} {
 
 # Clock leaves whose register pins see more than limit_ps of slew are
 # split: a second buffer of the same master, fed from the same net, takes
-# the half of the sinks beyond the median along the longer side of their
-# box, and stands at their centre (legalized later by the stage)
+# the half of the sinks on the far side of the median from the driver,
+# along the longer side of their box, and stands at their centre
+# (legalized later by the stage)
 proc split_slow_clock_leaves {clock limit_ps} {
   set block [ord::get_db_block]
   set slow {}
@@ -338,8 +339,17 @@ proc split_slow_clock_leaves {clock limit_ps} {
     set xs [lsort -integer [lmap p $points {lindex $p 0}]]
     set ys [lsort -integer [lmap p $points {lindex $p 1}]]
     set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    # The half away from the driver moves. r12 moved the half beside it and
+    # left the leaf 83 um long, 68.1 ps of slew at TT at sign-off.
     set points [lsort -integer -index $axis $points]
-    set far [lrange $points [expr {[llength $points] / 2}] end]
+    set middle [expr {[llength $points] / 2}]
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    if {$driver_at >= [lindex $points $middle $axis]} {
+      set far [lrange $points 0 [expr {$middle - 1}]]
+    } else {
+      set far [lrange $points $middle end]
+    }
     set name [$inst getName]_split
     set clone [odb::dbInst_create $block $master $name]
     foreach iterm [$inst getITerms] {
