@@ -133,7 +133,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 # Every own check, on DB (the placed database unless given)
 own-checks: check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-xprop check-xprop-selftest check-shares check-fill check-fill-selftest clock-report \
-            check-views check-views-selftest
+            check-views check-views-selftest check-queue-range check-queue-range-selftest
 
 # ============================================================================
 # Own checks, on the placed database until the final one exists

@@ -17,6 +17,8 @@ found S1 to S4. The specification carries every fix. The findings, their
 fixes and the bench runs or project checks that cover them are listed in the
 table below, with the run names of the specification, section 16. Later work
 that changes the architecture is reviewed in the same way and added here.
+Mutants of the sign-off's draws that no bench run can catch are listed as U1
+to U5, with the reason in place of a fix.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +202,61 @@ that changes the architecture is reviewed in the same way and added here.
        reset by ``reg_rst_n`` synchronized into ``core_clk``.
      - core_reset
      - not yet run
+   * - U1
+     - Mutant of the default draw. Bit 2 of the constant 0 that REN2 stores
+       for an unused source region is inverted.
+     - None
+     - None needed. Every reader masks an unused source: the queue stores
+       region 0 by the source count, and the reader counts and retirement
+       use the source mask. The bit reaches only the reorder-buffer macro's
+       write data, where the sign-off's proof stops, so the mutant stays a
+       survivor.
+     - No run, because no port changes
+     - no: equivalent at the ports
+   * - U2
+     - Mutant of the default draw. The region term of the rename hold is
+       stuck at 0, which matters only below 6 free regions.
+     - None
+     - None needed. About 200 regions at most are outside the free vector:
+       the 64 mapped when the oldest operation in flight was renamed, 128
+       held by operations in flight, 2 in the allocation register and those
+       of the last few retirements on their way back. The free count lags by
+       at most three cycles of entries, so it stays above 30. The term is
+       kept as a safeguard.
+     - pressure (194 regions outside the free vector, free count down to 60,
+       the extremes of all runs)
+     - no: unreachable
+   * - U3
+     - Mutant of the draw with seed 2. The low prefix term that joins
+       regions 220 and 221 in the one-hot pick is stuck at 0, which matters
+       only while no region below 220 is free.
+     - None
+     - None needed. With about 200 regions at most outside the free vector
+       (row U2), a region below 220 is always free.
+     - pressure (the region sweep lifts the lowest free region to 130, the
+       highest of all runs)
+     - no: unreachable
+   * - U4
+     - Mutant of the draw with seed 2. Bit 22 of the next value of
+       ``PAIR_COUNT`` is stuck at 0.
+     - None
+     - None needed. The bit first rises at the 4,194,304th pair accepted
+       after a core reset, and the counter is read-only. A run would take
+       about 4.2 million cycles, over 100 s at the bench's 40,000 cycles per
+       second, against 40 s for all twelve runs.
+     - regport (every counter from reset), no run past bit 21
+     - no: out of reach of a bench run
+   * - U5
+     - Mutant of the draw with seed 2. The read enable of the matrix queue's
+       odd payload macro is stuck at 1.
+     - None
+     - None needed. The extra reads fall in cycles without a request in
+       that bank. The issue register loads only in the cycle after a select
+       and then takes the selected bank, whose read is enabled as before, so
+       no port changes. The sign-off's proof stops at the macro's enable pin,
+       so the mutant stays a survivor.
+     - No run, because no port changes
+     - no: equivalent at the ports
 
 2 Showing that each run detects its fault
 =========================================

@@ -302,6 +302,8 @@ i mod 2, and its payload is row i/2 of that bank's 32x46 payload macro. An
 entry's valid bit, its three source tags with ready bits and its row of the
 age matrix are flops beside the macros. Two operations for one queue in one
 cycle are written one to each bank, and the operation of lane 0 is the older.
+A single operation goes to the bank that had more free entries after the
+previous edge's writes, and to the even bank when both had the same number.
 
 In DSP each source's ready bit is the ready vector OR-ed with the completions
 registered in that cycle, and an unused source is ready.
@@ -586,14 +588,14 @@ Run           Arguments                         Content and pass criterion
 ============  ================================  ==================================================
 workload      ``+test=workload``                500 dependency-free pairs back to back, spread evenly over the engines, with engine latencies at the 29-cycle bound. Prints ``FIGURE stream_cycles N`` (last issue cycle minus first acceptance cycle), at most 520. Gives the activity for power.
 latency       ``+test=latency``                 One simple instruction on an idle unit for each engine. Prints ``FIGURE issue_latency_cycles N`` (worst case), at most 10.
-chain         ``+test=chain``                   Dependent chains within and across engines, issue exactly 3 cycles after the producer's completion, both operations of a pair into one queue, a completion in the cycle its dependent is dispatched, back-to-back dependent pairs, two writes to one buffer in a pair.
+chain         ``+test=chain``                   Dependent chains within and across engines, issue exactly 3 cycles after the producer's completion, both operations of a pair into one queue, a completion in the cycle its dependent is dispatched, back-to-back dependent pairs, two writes to one buffer in a pair, a full queue without credits (back-to-back pairs and single operations a few cycles apart), and an operation held for space that enters rename in the cycle after the select of the oldest entry frees room.
 random1       ``+test=random +seed=1``          Random programs with dependencies, simple and compound, against the reference model.
 random2       ``+test=random +seed=2 +slow=1``  As random1 with engine latencies up to 29 cycles and stalls, so credits run out and queues fill.
-compound      ``+test=compound``                Compound expansion, simple and compound instructions in both orders with dependencies across them, sequence-table writes meeting expansion reads.
+compound      ``+test=compound``                Compound expansion, simple and compound instructions in both orders with dependencies across them, sequence-table writes meeting expansion reads, a simple and a compound instruction behind a rename hold with the rows one cycle after the simple operation.
 pressure      ``+test=pressure``                Region pressure, a 200-pair loop rewriting one buffer, over 200 pairs writing one buffer twice, 128 operations naming one region in all three sources behind a slow one, and a region sweep that gives every region 64 readers at once and allocates every region at least twice. The free count returns to 192 when idle.
 core_reset    ``+test=core_reset``              ``core_rst_n`` alone in mid-traffic and mid-access, ports checked from 4 cycles after the pin, a command in the first cycle ``cmd_ready`` is back, register accesses during and right after.
 reg_reset     ``+test=reg_reset``               ``reg_rst_n`` alone at each phase of a write and a read, command and fill traffic unharmed, an access in the first ``reg_clk`` cycle after it ends.
-regport       ``+test=regport``                 Every register, unmapped addresses, table loading through the window, row increment and wrap.
+regport       ``+test=regport``                 Every register, unmapped addresses, table loading through the window, row increment and wrap, ``STATUS`` busy while pairs wait in the instruction buffer.
 fill          ``+test=fill``                    Fill bus latency, data, gaps, and a core reset mid-stream with beats dropped at both ends.
 memorder      ``+test=memorder``                A store and a load of one address, linked by a buffer and unlinked, in both orders. The linked pair issues in order.
 ============  ================================  ==================================================

@@ -25,8 +25,15 @@ module shikoku_idu_tb;
   localparam logic [31:0] SEQ_DATA_LO  = 32'h24;
   localparam logic [31:0] SEQ_DATA_HI  = 32'h28;
 
-  localparam int FREE_AT_IDLE  = 192;
-  localparam int QUEUE_ENTRIES = 12;
+  localparam int FREE_AT_IDLE = 192;
+
+  // Queue size of the unit under test
+  // The top takes its size from the package default and the bench never
+  // overrides it, so another size is built by changing the package. A size
+  // set on the top alone, as a synthesis parameter, leaves the bench behind.
+  localparam int QUEUE_ENTRIES = QUEUE_ENTRIES_DEFAULT;
+  localparam int BANK_ENTRIES  = QUEUE_ENTRIES / 2;
+  localparam int SPACE_NEEDED  = 4;
 
   // ==========================================================================
   // Clocks, resets and cycle count
@@ -478,7 +485,7 @@ module shikoku_idu_tb;
     end
 
     // Fill, and one credit at the chosen cycle
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < BANK_ENTRIES + 2; p++) begin
       void'(push_pair(simple(make_op(engine, 1, 30 + p % 4, 1, 20 + p % 3)),
                       simple(make_op(engine, p % 2, 34 + p % 4, 1, 21))));
     end
@@ -494,8 +501,8 @@ module shikoku_idu_tb;
     if (offset < 0 && prefix == 0) begin
       u_reg.read(RENAME_COUNT, renamed);
       if (int'(renamed) != fill + QUEUE_ENTRIES) begin
-        bench_fail($sformatf("engine %0d without credits: %0d of 16 ops of back-to-back pairs renamed, expected %0d (a full queue)",
-                             engine, int'(renamed) - fill, QUEUE_ENTRIES));
+        bench_fail($sformatf("engine %0d without credits: %0d of %0d ops of back-to-back pairs renamed, expected %0d (a full queue)",
+                             engine, int'(renamed) - fill, 2 * (BANK_ENTRIES + 2), QUEUE_ENTRIES));
       end
     end
 
@@ -504,6 +511,215 @@ module shikoku_idu_tb;
     end
     drain($sformatf("engine %0d, %0d prefix rows, %0d credits back, one more at offset %0d",
                     engine, prefix, returned, offset), 2000);
+  endtask
+
+  // Single operations a few cycles apart into a queue whose engine has no
+  // credit. Each goes to the bank with more free entries, so the two banks
+  // stay within one entry of each other, and rename holds once either bank
+  // is left with fewer than SPACE_NEEDED free entries.
+  task automatic spaced_singles(int engine);
+    int          first;
+    int          head;
+    int          expected;
+    logic [31:0] renamed;
+
+    first = model.operations.size();
+    for (int k = 0; k < ENGINE_CREDITS; k += 2) begin
+      void'(push_pair(simple(make_op(engine, 1, 30 + k % 4, 0)), simple(make_op(engine, 0, 0, 1, 20))));
+    end
+    head = model.operations.size();
+    for (int i = first; i < head; i++) begin
+      hold_op(i);
+    end
+    wait_issued(head - 1);
+
+    for (int p = 0; p < QUEUE_ENTRIES; p++) begin
+      void'(push_pair(simple(make_op(engine, p % 2, 34 + p % 4, 1, 21)), empty(p % 3 == 0), 6));
+      hold_op(last_op());
+    end
+    core_cycles(8 * QUEUE_ENTRIES);
+
+    expected = 2 * (BANK_ENTRIES - SPACE_NEEDED) + 1;
+    u_reg.read(RENAME_COUNT, renamed);
+    if (int'(renamed) != head + expected) begin
+      bench_fail($sformatf("engine %0d without credits: %0d single ops a few cycles apart renamed, expected %0d (banks within one entry)",
+                           engine, int'(renamed) - head, expected));
+    end
+
+    for (int i = first; i < model.operations.size(); i++) begin
+      release_op(i, cycle + 1);
+    end
+    drain($sformatf("engine %0d, spaced single ops without credits", engine), 2000);
+  endtask
+
+  // The select of the oldest valid entry, with its stored ready bits set and
+  // a credit, counts as a free in the space flag of the same edge. A wave of
+  // the queue's oldest entries leaves entry 8 oldest while the older entry 2
+  // is empty, a pair then leaves the even bank one entry short, and entry 8
+  // waits ready for a credit. The operation held in DEC must enter rename in
+  // the cycle after entry 8 is selected, so it issues 5 cycles after it.
+  task automatic sure_free_select(int engine);
+    int     producer_engine;
+    int     producers;
+    int     held [$];
+    int     first;
+    int     wave_last;
+    int     oldest;
+    int     waiting;
+    longint gap;
+
+    producer_engine = (engine + 1) % NUM_ENGINES;
+    producers       = model.operations.size();
+    void'(push_pair(simple(make_op(producer_engine, 1, 50, 0)), simple(make_op(producer_engine, 1, 51, 0))));
+    void'(push_pair(simple(make_op(producer_engine, 1, 52, 0)), empty(0)));
+    for (int i = producers; i < producers + 3; i++) begin
+      hold_op(i);
+    end
+
+    // Credits held, so that the wave below takes the last nine
+    for (int k = 0; k < ENGINE_CREDITS - 9; k++) begin
+      void'(push_pair(simple(make_op(engine, 0, 0, 0)), empty(k % 2)));
+      held.push_back(last_op());
+      hold_op(last_op());
+    end
+    wait_issued(held[held.size() - 1]);
+    wait_issued(producers + 2);
+
+    // Full queue: entries 0 to 7 and 9 wait on the first producer, entry 8
+    // on the second, the rest on the third
+    first = model.operations.size();
+    for (int k = 0; k < BANK_ENTRIES; k++) begin
+      int even_source;
+      int odd_source;
+      even_source = 2 * k <= 6 ? 50 : 2 * k == 8 ? 51 : 52;
+      odd_source  = 2 * k + 1 <= 9 ? 50 : 52;
+      void'(push_pair(simple(make_op(engine, 0, 0, 1, even_source)), simple(make_op(engine, 0, 0, 1, odd_source))));
+    end
+    oldest    = first + 8;
+    wave_last = first + 9;
+    for (int i = first; i < model.operations.size(); i++) begin
+      hold_op(i);
+    end
+    core_cycles(30);
+
+    // Wave, then a pair that leaves the even bank with 3 free entries
+    release_op(producers, cycle + 1);
+    wait_issued(wave_last);
+    void'(push_pair(simple(make_op(engine, 0, 0, 1, 52)), simple(make_op(engine, 0, 0, 1, 52))));
+    hold_op(last_op() - 1);
+    hold_op(last_op());
+    void'(push_pair(simple(make_op(engine, 0, 0, 0)), empty(0), 10));
+    waiting = last_op();
+    core_cycles(40);
+
+    // Entry 8 ready, then two credits back
+    release_op(producers + 1, cycle + 1);
+    core_cycles(10);
+    release_op(held[0], cycle + 1);
+    release_op(held[1], cycle + 3);
+    wait_issued(waiting);
+    gap = model.operations[waiting].issue_cycle - model.operations[oldest].issue_cycle;
+    if (gap != 5) begin
+      bench_fail($sformatf("engine %0d: op held for space issued %0d cycles after the oldest entry's select freed room, expected 5",
+                           engine, gap));
+    end
+
+    for (int i = producers; i < model.operations.size(); i++) begin
+      release_op(i, cycle + 1);
+    end
+    drain($sformatf("engine %0d, sure free of the oldest entry", engine), 2000);
+  endtask
+
+  // A simple instruction and a compound in one pair, taken while rename
+  // holds the pair ahead in DEC. The table read goes on during the hold, so
+  // the first rows follow the simple operation by one cycle once the hold
+  // drops, as they do on an idle unit.
+  task automatic compound_behind_hold(int row);
+    template_t rows [$];
+    int        first;
+    int        fill;
+    int        older;
+    longint    release_at;
+    longint    gap;
+
+    rows.push_back(make_op(ENGINE_LD, 1, 12, 0));
+    rows.push_back(make_op(ENGINE_ST, 0, 0, 0));
+    load_rows(row, rows);
+
+    // Matrix credits held, its queue filled, and one matrix pair more held in DEC
+    first = model.operations.size();
+    for (int k = 0; k < ENGINE_CREDITS; k += 2) begin
+      void'(push_pair(simple(make_op(ENGINE_MAT, 1, 30 + k % 4, 0)), simple(make_op(ENGINE_MAT, 0, 0, 1, 20))));
+    end
+    fill = model.operations.size();
+    for (int i = first; i < fill; i++) begin
+      hold_op(i);
+    end
+    wait_issued(fill - 1);
+    for (int p = 0; p <= BANK_ENTRIES; p++) begin
+      void'(push_pair(simple(make_op(ENGINE_MAT, 1, 34 + p % 4, 1, 21)), simple(make_op(ENGINE_MAT, 0, 0, 1, 22))));
+      hold_op(last_op() - 1);
+      hold_op(last_op());
+    end
+    void'(push_pair(simple(make_op(ENGINE_VEC, 1, 13, 0)), compound(row, 2)));
+    older = last_op() - 2;
+    core_cycles(40);
+
+    release_at = cycle + 1;
+    for (int i = first; i < older; i++) begin
+      release_op(i, release_at);
+    end
+    drain("compound behind a rename hold", 2000);
+
+    gap = model.operations[older + 1].issue_cycle - model.operations[older].issue_cycle;
+    if (model.operations[older].issue_cycle <= release_at) begin
+      bench_fail("compound behind a rename hold: the simple op issued before the hold ended");
+    end else if (gap != 1 || model.operations[older + 2].issue_cycle != model.operations[older + 1].issue_cycle) begin
+      bench_fail($sformatf("compound behind a rename hold: rows issued %0d and %0d cycles after the simple op, expected 1 and 1",
+                           gap, model.operations[older + 2].issue_cycle - model.operations[older].issue_cycle));
+    end
+  endtask
+
+  // STATUS while pairs wait in the instruction buffer. Empty pairs arrive
+  // back to back behind a compound, so each passes through the buffer's
+  // read stage, and the last of them leaves after the compound's operations
+  // have retired. A held simple instruction comes last, so the unit is never
+  // idle from the compound's acceptance until that operation completes, and
+  // a STATUS read in that span must show busy. The delays move the sample
+  // across the cycle in which the last pair leaves the buffer.
+  task automatic idle_while_buffered(int trials);
+    template_t   rows [$];
+    int          pairs [$];
+    int          index;
+    logic [31:0] status;
+
+    rows.push_back(make_op(ENGINE_LD, 1, 15, 0));
+    rows.push_back(make_op(ENGINE_ST, 0, 0, 0));
+    rows.push_back(make_op(ENGINE_MAT, 1, 16, 0));
+    rows.push_back(make_op(ENGINE_VEC, 0, 0, 0));
+    load_rows(160, rows);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      core_cycles(trial % 9);
+      pairs.delete();
+      pairs.push_back(push_pair(compound(160, 4), empty(0)));
+      for (int k = 0; k < 24; k++) begin
+        pairs.push_back(push_pair(empty(k % 2), empty(k % 3 == 0)));
+      end
+      pairs.push_back(push_pair(simple(make_op(ENGINE_VEC, 1, 14, 0)), empty(0)));
+      index = last_op();
+      hold_op(index);
+
+      wait_accepted(pairs[pairs.size() - 5]);
+      core_cycles(trial % 6);
+      u_reg.read(STATUS, status);
+      if (status[0]) begin
+        bench_fail($sformatf("STATUS %h read idle while pairs accepted from cycle %0d waited, the last op not completed",
+                             status, model.pair_accept_cycle[pairs[0]]));
+      end
+      release_op(index, cycle + 1);
+      drain("idle while buffered", 2000);
+    end
   endtask
 
   // Rounds from an empty queue: six pairs fill it in slot and age order, and
@@ -1148,6 +1364,16 @@ module shikoku_idu_tb;
       end
     end
 
+    // Spaced single operations into a queue without credits
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      spaced_singles(e);
+    end
+
+    // Space counted from the select of the oldest entry
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      sure_free_select(e);
+    end
+
     check_idle("chain");
     check_counters("chain");
   endtask
@@ -1386,6 +1612,9 @@ module shikoku_idu_tb;
       end
     join
     $display("compound: %0d table writes during single-row expansions", writes);
+
+    // Simple and compound in one pair behind a rename hold
+    compound_behind_hold(120);
 
     // Row counts of each single bit in both slots, and 511 rows wrapping the
     // table. Rows of the earlier steps are used again, so the rest of the
@@ -1815,6 +2044,9 @@ module shikoku_idu_tb;
     check_idle("regport");
     check_counters("light traffic");
     u_reg.expect_read(HOLD_COUNT, 32'h0);
+
+    // Busy while a pair waits in the instruction buffer
+    idle_while_buffered(36);
 
     // Each stalled engine uses its credits, fills its queue, and rename holds
     for (int e = 0; e < NUM_ENGINES; e++) begin
