@@ -35,6 +35,9 @@ r10   791112d     clock tree             +12.2       0          +6.7 (FF)  --   
 r10   791112d     global route           +19.8       0          -6.0 (FF)  0         --     83,575     10,518
 r10   d0e4758     final, clean route     -21.9 [3]   -103 [3]   -1.4 (FF)  --        0      83,575     10,518
 r11   4042c80+    global route, stopped  +38.2       0          +14.1 (FF) 0         --     84,817     10,610
+r12   e361166+    global route           +45.4       0          +15.0 (FF) 0         --     85,342     10,680
+r12   acc2265     final, clean route     +28.1 [4]   0          +7.8 (FF)  --        0      85,342     10,680
+r13   c0067be     final, clean route     +28.1 [5]   0          +7.8 (FF)  --        0      85,342     10,680
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.
@@ -52,6 +55,12 @@ deck markers on 61 of 304 windows.
 
 [3] From the sign-off command (``make signoff`` on r10). The router left no
 violation, and the command's routing, DRC (61 windows) and LVS checks passed.
+
+[4] From the sign-off command (``make signoff`` on r12); routing, DRC and LVS
+failed on router patches dropped by the ECO stage.
+
+[5] From the sign-off command (``make signoff`` on r13): SIGNOFF FAIL on clock
+slew at TT alone (68.1 ps on 2 pins).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run. It
 is written by ``make signoff SIGNOFF_ARGS=--record`` and is not edited by
