@@ -103,5 +103,6 @@ session.
 ========================
 
 The split at the largest gap is not written or tried. The release run
-(``signoff run --release``) on r13's database was started on 54b21dd at the
-end of the session; its verdict is in the README if it ended in time.
+(``signoff run --release``) on r13's database with the files of 54b21dd gave
+SIGNOFF FAIL: clocks on the open slew item, and record, since that commit's
+``runs/signoff.csv`` still held r10's figures.

@@ -4,7 +4,7 @@ Shikoku-IDU is the out-of-order tensor instruction dispatch unit of one inferenc
 
 ![Routed layout, run r13](runs/pictures/layout_small.png)
 
-The design is not signed off. Run r13 (commit c0067be, one `make signoff` from an empty build folder) passed 27 of the sign-off command's 28 checks, among them slack (setup +28.1 ps at SS, hold +7.8 ps at FF), electrical, routing, DRC, LVS, IR drop and gate-level simulation, and every own check. It ended in SIGNOFF FAIL on clock slew at TT alone: 68.1 ps against 60 ps on 2 register clock pins at the far end of one clock leaf (`signoff/pending`, and `runs/r12_eco_and_release.rst` for the cause and the next fix). Release 1.0 is therefore not tagged; the hand-off views (`make views`) are built from r13's final database.
+The design is not signed off. Run r13 (commit c0067be, one `make signoff` from an empty build folder) passed 27 of the sign-off command's 28 checks, among them slack (setup +28.1 ps at SS, hold +7.8 ps at FF), electrical, routing, DRC, LVS, IR drop and gate-level simulation, and every own check. It ended in SIGNOFF FAIL on clock slew at TT alone: 68.1 ps against 60 ps on 2 register clock pins at the far end of one clock leaf (`signoff/pending`, and `runs/r12_eco_and_release.rst` for the cause and the next fix). Release 1.0 is therefore not tagged (the release run's verdict is in section 3); the hand-off views (`make views`) are built from r13's final database.
 
 ## 1 Targets and results
 
@@ -48,7 +48,7 @@ The flow's timing agrees with the sign-off command: the stages after the detaile
 Open, with its figure in `signoff/pending`:
 
 - Clock slew at TT: 68.1 ps on 2 pins of one in_clk leaf whose split leaves two far registers on the first buffer. The next run splits at the largest gap between sinks; it was not made in this session.
-- The release run (`signoff run signoff/shikoku_idu.toml --release`) on r13 was started on 54b21dd; with the clock item open it cannot pass, and v1.0 is not tagged.
+- The release run (`signoff run signoff/shikoku_idu.toml --release`) on r13's database with the files of 54b21dd gave SIGNOFF FAIL: 27 passed, clocks failed on the open slew item, and record failed because that commit's `runs/signoff.csv` still held r10's figures (r13's were committed after it, in the same landing). v1.0 is not tagged.
 - The design is about 74,500 cells after synthesis against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
 
 ## 4 Test
@@ -57,7 +57,7 @@ The test command is the one that CI runs:
 
     make ci
 
-It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed, and takes about 14 minutes with four threads on an idle machine. `.ci/run` installs any missing plain tool and then runs the same command.
+CI on a clean clone of aca590d passed (6 passed, 0 failed, about 8 minutes beside a sign-off run). It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed, and takes about 14 minutes with four threads on an idle machine. `.ci/run` installs any missing plain tool and then runs the same command.
 
 `make signoff` rebuilds the design to GDS, runs the ECO stage, writes the hand-off views (`make views`: GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC, each read back by `make check-views`) and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r13 it took about 65 minutes to the GDS with 12 threads (detailed route 2,430 s) and about 15 minutes for the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
 
