@@ -67,9 +67,16 @@ foreach clock {core_clk reg_clk} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Leaves over the clock slew limit get a second buffer; early leaves get a
+# Wide or slow leaves are regrouped by position; early leaves get a
 # delay buffer, and early registers on a branch move down to a leaf
-if {[split_slow_clock_leaves core_clk $clock_leaf_slew_ps] > 0} {
+for {set round 1} {$round <= $clock_regroup_rounds} {incr round} {
+  set moved 0
+  foreach clock {core_clk reg_clk} {
+    incr moved [regroup_clock_leaves $clock $clock_leaf_slew_ps $cts_cluster_diameter $clock_leaf_sinks]
+  }
+  if {$moved == 0} {
+    break
+  }
   estimate_parasitics -placement
 }
 delay_early_leaves core_clk $clock_early_window_ps $clock_delay_step_ps $clock_delay_buffer \
@@ -178,4 +185,5 @@ report_clock_figures 4_cts
 report_stage_timing 4_cts
 report_figures 4_cts
 write_db $output_db
+report_clock_slew 4_cts $output_db ""
 utl::info FLW 108 "cts stage took [expr {[clock seconds] - $stage_start}] s"

@@ -37,6 +37,14 @@ if {[stage_file ECO_STEP swaps] eq "apply"} {
   close $swap_file
   write_db $output_db
   utl::info FLW 166 "$applied threshold swaps written into $output_db"
+
+  # The swaps leave every wire as routed, so the extraction before them
+  # stands for the clock slew. A trial on an unrouted database has none.
+  if {[stage_file ECO_PARASITICS extracted] eq "placement"} {
+    utl::warn FLW 167 "trial on estimated parasitics: no clock slew report"
+  } else {
+    report_clock_slew 5_3_eco $output_db $build_dir/5_3_eco_before.spef
+  }
   exit
 }
 

@@ -83,4 +83,5 @@ extract_routed_parasitics $final_base.spef
 report_clock_figures 6_final
 report_stage_timing 6_final
 report_figures 6_final
+report_clock_slew 6_final $final_base.odb $final_base.spef
 utl::info FLW 142 "finish stage took [expr {[clock seconds] - $stage_start}] s"

@@ -64,12 +64,16 @@ set clock_early_window_ps 45.0
 set clock_delay_step_ps   20.0
 set clock_delay_buffer    BUFx8_ASAP7_75t_SL
 set clock_delay_rounds    2
-# Slew at the register clock pins, at SS, above which a leaf is split. The
-# limit is 60 ps at TT; one BUFx8 leaf of r08 drove 16 flops up to 47 um
-# away, and the sign-off command read 84.1 ps at TT on them. The same leaf
-# in r10's tree reads 74.1 ps with this stage's estimate, and the next
-# slowest pin 47.7 ps.
-set clock_leaf_slew_ps    60.0
+# Slew at the register clock pins, at SS on this stage's estimate, above
+# which a leaf is regrouped. On r13's slowest leaf the estimate read 70.0 ps
+# at SS and 63.9 ps at TT where the sign-off command read 68.1 ps at TT, so
+# on a long leaf the SS estimate is 3% over the routed TT slew, and 55 ps
+# keeps a leaf about 6 ps under the 60 ps limit. The next slowest leaf of
+# r13's tree read 48.1 ps. A leaf that takes another's sinks may hold up to
+# 25 of them, five over the cluster size.
+set clock_leaf_slew_ps    55.0
+set clock_leaf_sinks      25
+set clock_regroup_rounds  2
 
 # Buffer at the clock pins, so that the port's driver sees one input
 # and not the wire to the tree's root in the middle of the die
@@ -295,86 +299,229 @@ proc tap_position {inst} {
   return [list [expr {int($x)}] $pin_y]
 }
 
-# Clock leaves whose register pins see more than limit_ps of slew are
-# split: a second buffer of the same master, fed from the same net, takes
-# the half of the sinks on the far side of the median from the driver,
-# along the longer side of their box, and stands at their centre
-# (legalized later by the stage)
-proc split_slow_clock_leaves {clock limit_ps} {
-  set block [ord::get_db_block]
-  set slow {}
-  foreach pin [register_clock_pins $clock] {
-    if {[get_property $pin slew_max] > $limit_ps} {
-      set net [get_nets -of_objects $pin]
-      dict set slow [get_full_name $net] 1
-    }
-  }
-  set split 0
-  foreach net_name [dict keys $slow] {
-    set net [$block findNet $net_name]
-    set driver NULL
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    if {$driver eq "NULL" || [llength $sinks] < 2} {
-      utl::warn FLW 109 "clock net $net_name is slow but has no driver or one sink"
-      continue
-    }
-    set inst   [$driver getInst]
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} {
-      utl::warn FLW 110 "clock net $net_name is slow, driven by [$master getName], not split"
-      continue
-    }
-    set points {}
-    foreach iterm $sinks {
+# Driver and sinks of a clock net; sinks as {x y iterm}
+proc clock_net_ends {net} {
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] ok x y
-      lappend points [list $x $y $iterm]
+      lappend sinks [list $x $y $iterm]
     }
-    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
-    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
-    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
-    # The half away from the driver moves. r12 moved the half beside it and
-    # left the leaf 83 um long, 68.1 ps of slew at TT at sign-off.
-    set points [lsort -integer -index $axis $points]
-    set middle [expr {[llength $points] / 2}]
+  }
+  return [list $driver $sinks]
+}
+
+# Net at the top of a leaf's chain of tree buffers: the clock gate's
+# output, or the clock's own net
+proc clock_tree_root {net} {
+  while {1} {
+    lassign [clock_net_ends $net] driver sinks
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+}
+
+# Sinks that are not tree buffers
+proc clock_pin_sinks {sinks} {
+  set pins {}
+  foreach sink $sinks {
+    set master [[[lindex $sink 2] getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      lappend pins $sink
+    }
+  }
+  return $pins
+}
+
+proc point_centre {points} {
+  set cx 0.0
+  set cy 0.0
+  foreach point $points {
+    set cx [expr {$cx + [lindex $point 0]}]
+    set cy [expr {$cy + [lindex $point 1]}]
+  }
+  return [list [expr {$cx / [llength $points]}] [expr {$cy / [llength $points]}]]
+}
+
+# Longer side of the points' box, and its length
+proc point_span {points} {
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$width >= $height ? [list 0 $width] : [list 1 $height]}]
+}
+
+# Cut at the widest gap between sorted positions along the longer side
+proc cut_at_widest_gap {points} {
+  lassign [point_span $points] axis length
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]]
+}
+
+# Groups no wider than the diameter, cut recursively at the widest gap
+proc position_groups {points diameter} {
+  if {[llength $points] < 2 || [lindex [point_span $points] 1] <= $diameter} {
+    return [list $points]
+  }
+  set groups {}
+  foreach part [cut_at_widest_gap $points] {
+    lappend groups {*}[position_groups $part $diameter]
+  }
+  return $groups
+}
+
+# Clock leaves are regrouped by position, tree buffers among their sinks
+# left in place. The tree builder fills its
+# clusters to their size in its own order and puts the sinks left over
+# into the last one, wherever they stand; in r13 that left one in_clk leaf
+# with 15 sinks at x 121 to 127 um and 2 at x 41 um (68.1 ps at TT). A
+# leaf whose sinks span more than the diameter is cut at the widest gaps
+# until each group fits it, and a leaf whose register pins are over
+# limit_ps at the widest gap once. The group nearest the driver stays.
+# Another group joins the nearest leaf below the same clock gate that
+# stays within the diameter and size_limit sinks, or else gets a buffer
+# of the driver's master at its centre, fed from the input net of the
+# nearest leaf driver below that gate, so that its level is unchanged.
+# Returns the number of groups moved.
+proc regroup_clock_leaves {clock limit_ps diameter_um size_limit} {
+  set block    [ord::get_db_block]
+  set diameter [expr {$diameter_um * [$block getDbUnitsPerMicron]}]
+
+  # Worst register pin slew of each leaf
+  set leaf_slew {}
+  foreach pin [register_clock_pins $clock] {
+    set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $leaf_slew $name] || $slew > [dict get $leaf_slew $name]} {
+      dict set leaf_slew $name $slew
+    }
+  }
+
+  # Leaves driven by tree buffers, by the net at the top of their chain
+  set leaves {}
+  foreach name [dict keys $leaf_slew] {
+    set net [$block findNet $name]
+    lassign [clock_net_ends $net] driver sinks
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set leaves $name [clock_tree_root $net]
+  }
+
+  set moved 0
+  foreach name [lsort [dict keys $leaves]] {
+    set net  [$block findNet $name]
+    set root [dict get $leaves $name]
+    lassign [clock_net_ends $net] driver sinks
+    set sinks [clock_pin_sinks $sinks]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set slow [expr {[dict get $leaf_slew $name] > $limit_ps}]
+    set groups [position_groups $sinks $diameter]
+    if {[llength $groups] == 1} {
+      if {!$slow} {
+        continue
+      }
+      set groups [cut_at_widest_gap $sinks]
+    }
+
+    # The group nearest the driver keeps it
     lassign [$driver getAvgXY] ok driver_x driver_y
-    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
-    if {$driver_at >= [lindex $points $middle $axis]} {
-      set far [lrange $points 0 [expr {$middle - 1}]]
-    } else {
-      set far [lrange $points $middle end]
-    }
-    set name [$inst getName]_split
-    set clone [odb::dbInst_create $block $master $name]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    set keep 0
+    set nearest 1e18
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [point_centre [lindex $groups $index]] cx cy
+      set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set keep $index
       }
     }
-    set out [odb::dbNet_create $block ${name}_out]
-    $out setSigType CLOCK
-    [$clone findITerm [[$driver getMTerm] getName]] connect $out
-    set cx 0
-    set cy 0
-    foreach point $far {
-      lassign $point x y iterm
-      $iterm disconnect
-      $iterm connect $out
-      incr cx $x
-      incr cy $y
+
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $keep} {
+        continue
+      }
+      set group [lindex $groups $index]
+      lassign [point_centre $group] cx cy
+
+      # Nearest other leaf of the same gate that takes the group
+      set target NULL
+      set target_distance 1e18
+      set feed NULL
+      set feed_distance 1e18
+      dict for {other other_root} $leaves {
+        if {$other eq $name || $other_root ne $root} {
+          continue
+        }
+        set other_net [$block findNet $other]
+        lassign [clock_net_ends $other_net] other_driver other_sinks
+        lassign [$other_driver getAvgXY] ok ox oy
+        set distance [expr {abs($cx - $ox) + abs($cy - $oy)}]
+        if {$distance < $feed_distance} {
+          set feed_distance $distance
+          set feed $other_driver
+        }
+        set joined [concat [clock_pin_sinks $other_sinks] $group]
+        if {[llength $other_sinks] + [llength $group] <= $size_limit
+            && [lindex [point_span $joined] 1] <= $diameter
+            && $distance < $target_distance} {
+          set target_distance $distance
+          set target $other_net
+        }
+      }
+
+      if {$target ne "NULL"} {
+        set out $target
+        set action "to [$target getName]"
+      } else {
+        if {$feed eq "NULL" || [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}] <= $feed_distance} {
+          set feed $driver
+        }
+        set inst  [$driver getInst]
+        set clone_name [$inst getName]_group$index
+        set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+        [$clone findITerm A] connect [[[$feed getInst] findITerm A] getNet]
+        set out [odb::dbNet_create $block ${clone_name}_out]
+        $out setSigType CLOCK
+        [$clone findITerm Y] connect $out
+        $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
+        $clone setPlacementStatus PLACED
+        set action "to new buffer $clone_name fed from [[[[$feed getInst] findITerm A] getNet] getName]"
+      }
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr moved
+      set dbu [$block getDbUnitsPerMicron]
+      utl::info FLW 111 [format "clock leaf %s (%s): %d of %d sinks at (%.1f, %.1f) um %s" \
+        $name [expr {$slow ? "slow" : "wide"}] [llength $group] [llength $sinks] \
+        [expr {$cx / $dbu}] [expr {$cy / $dbu}] $action]
     }
-    $clone setLocation [expr {$cx / [llength $far]}] [expr {$cy / [llength $far]}]
-    $clone setPlacementStatus PLACED
-    incr split
-    utl::info FLW 111 "clock leaf $net_name split: [llength $far] of [llength $sinks] sinks to $name"
   }
-  return $split
+  return $moved
 }
 
 # Leaves whose registers arrive more than window_ps before the latest
@@ -635,6 +782,27 @@ proc report_clock_figures {stage} {
   close $report
   puts [read [set file [open $::build_dir/reports/${stage}_clock.txt]]]
   close $file
+}
+
+# Clock pin slew at SS and at TT, where the sign-off command judges it, on
+# a stage's extracted parasitics, or on the placement estimate when spef
+# is empty. Each corner is timed in a session of its
+# own (scripts/clock_slew.tcl), since the stages load no TT views.
+proc report_clock_slew {stage database spef} {
+  foreach corner {SS TT} {
+    set report $::build_dir/reports/${stage}_clock_slew_[string tolower $corner].txt
+    file delete $report
+    set status [catch {
+      exec env SLEW_DB=$database SLEW_SPEF=$spef SLEW_CORNER=$corner SLEW_REPORT=$report \
+        THREADS=$::thread_count openroad -no_init -no_splash -exit scripts/clock_slew.tcl
+    } result]
+    if {$status != 0 || ![file exists $report]} {
+      utl::error FLW 127 "clock slew report at $corner failed:\n[lrange [split $result \n] end-5 end]"
+    }
+    set file [open $report]
+    puts [read $file]
+    close $file
+  }
 }
 
 proc worst_path_slack {corner side} {

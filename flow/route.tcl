@@ -110,6 +110,7 @@ if {$route_step in {all detail}} {
   report_clock_figures 5_route
   report_stage_timing 5_route
   report_figures 5_route
+  report_clock_slew 5_route $output_db $build_dir/5_route.spef
   if {$violations > 0} {
     utl::error FLW 126 "detailed route left $violations violations"
   }
