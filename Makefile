@@ -5,12 +5,17 @@
 DESIGN        := shikoku_idu
 BUILD_DIR     := build/$(DESIGN)
 THREADS       ?= 8
-QUEUE_ENTRIES ?=
 YOSYS         ?= yosys
 OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 
-export BUILD_DIR THREADS QUEUE_ENTRIES
+export BUILD_DIR THREADS
+
+# The queue size is set in the package alone, so that synthesis and the
+# bench always build the same size
+ifneq ($(origin QUEUE_ENTRIES),undefined)
+  $(error QUEUE_ENTRIES is not taken from make: the queue size is QUEUE_ENTRIES_DEFAULT in rtl/idu_pkg.sv)
+endif
 
 RTL           := $(wildcard rtl/*.sv)
 SDC           := $(wildcard constraints/*.sdc)

@@ -545,8 +545,11 @@ Total                                                8,300   49,000
 ---------------------
 
 ``QUEUE_ENTRIES`` is even and accepted from 12 to 32, and throughput must
-hold across that range. The value used is 12, the accepted size that comes
-nearest 50,000 cells, because every accepted size exceeds it. The record of
+hold across that range. The size is set by ``QUEUE_ENTRIES_DEFAULT`` in the
+package ``idu_pkg`` alone, which synthesis and the testbench both read. An
+odd size or one outside the range stops synthesis and every simulator build
+at elaboration. The value used is 12, the accepted size that comes nearest
+50,000 cells, because every accepted size exceeds it. The record of
 the first synthesis run in runs/ gives the cells per unit. The cell area, clock sinks and hold-buffer budget follow from that
 value before the outline is fixed.
 

@@ -40,11 +40,14 @@ foreach file [lsort [glob rtl/*.sv]] {
   }
 }
 
+# The queue size comes from the package alone, so that the netlist and the
+# bench always have the same size
+if {[info exists ::env(QUEUE_ENTRIES)] && $::env(QUEUE_ENTRIES) ne ""} {
+  error "QUEUE_ENTRIES=$::env(QUEUE_ENTRIES) is not taken here: the queue size is QUEUE_ENTRIES_DEFAULT in rtl/idu_pkg.sv"
+}
+
 # Assertions are for simulation; the netlist carries no check cells
 set slang_args [list --keep-hierarchy --ignore-assertions --top $design_top]
-if {[info exists ::env(QUEUE_ENTRIES)] && $::env(QUEUE_ENTRIES) ne ""} {
-  lappend slang_args -G QUEUE_ENTRIES=$::env(QUEUE_ENTRIES)
-}
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design_top
 yosys proc

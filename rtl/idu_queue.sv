@@ -29,8 +29,13 @@ module idu_queue #(
   localparam int COUNT_BITS   = $clog2(BANK_ENTRIES + 1);
   localparam int SPACE_NEEDED = 4;
 
+  // Under -Wno-fatal, which the sign-off bench build uses, an elaboration
+  // $fatal is only a warning to Verilator, so the instance of a missing
+  // module is what stops that build on a rejected size
   if ((QUEUE_ENTRIES % 2 != 0) || (QUEUE_ENTRIES < 12) || (QUEUE_ENTRIES > 32)) begin : g_size_check
-    $error("QUEUE_ENTRIES must be even and within 12 to 32");
+    $fatal(1, "QUEUE_ENTRIES is %0d, must be even and within 12 to 32 (QUEUE_ENTRIES_DEFAULT in idu_pkg)",
+           QUEUE_ENTRIES);
+    queue_entries_must_be_even_within_12_to_32 u_size_error ();
   end
 
   // ==========================================================================

@@ -37,11 +37,11 @@ The exit criteria stand as follows on r13:
 
 ## 2 RTL freeze
 
-The RTL is frozen as it stands at commit 6ad5891, its last change, with `QUEUE_ENTRIES` = 12. The outline comes from the cell area measured after the tree, repair and hold cells: 10,088.6 um2 at the global route of r05, plus 187.3 um2 that synthesis gives for the RTL changes made after r05, or 10,275.9 um2 (`frozen_cell_area` in `flow/settings.tcl`). With 3,626.1 um2 of macros and the taps, 52% utilization at 1.2 wide to 1 high gives a die of 184.896 x 154.032 um (core 27,011 um2), on which the floorplan is built. The first run on it (r08) measured 10,395.9 um2 of cells at global route, 52.4% utilization. The floorplan check compares the core with the frozen figure at every run. From now on every RTL change names its reason (a report, a review or a failing test) in its commit.
+The RTL is frozen as it stands at commit 6ad5891, with `QUEUE_ENTRIES` = 12. The queue size is set in one place, `QUEUE_ENTRIES_DEFAULT` in `rtl/idu_pkg.sv`, which synthesis, the testbench and `check-queue-range` all read. An odd size or one outside 12 to 32 stops synthesis, every Verilator build (also under `-Wno-fatal`) and the Icarus compile, and a `QUEUE_ENTRIES` variable given to make or to `flow/synth.tcl` is refused with a message that names the package. The outline comes from the cell area measured after the tree, repair and hold cells: 10,088.6 um2 at the global route of r05, plus 187.3 um2 that synthesis gives for the RTL changes made after r05, or 10,275.9 um2 (`frozen_cell_area` in `flow/settings.tcl`). With 3,626.1 um2 of macros and the taps, 52% utilization at 1.2 wide to 1 high gives a die of 184.896 x 154.032 um (core 27,011 um2), on which the floorplan is built. The first run on it (r08) measured 10,395.9 um2 of cells at global route, 52.4% utilization. The floorplan check compares the core with the frozen figure at every run. From now on every RTL change names its reason (a report, a review or a failing test) in its commit.
 
 ## 3 What is closed and what is open
 
-Closed: the specification, interface and review table in `doc/`; the full-size RTL with all 16 macros, frozen (the queue size's default moved into `idu_pkg` in 65947b1, same value and netlist); the reference model and the testbench (all runs pass); coverage (99.7% of lines, 98.9% of branches); mutants (28 of 30 and 20 of 20 in control logic on the default draw, 29 of 30 and 18 of 20 with `--seed 2`, the survivors argued in the review table); timing, electrical, routing, DRC, LVS, IR drop and every other check of the sign-off command but clocks on r13; every own check on r13's final database; the hand-off views and their read-back.
+Closed: the specification, interface and review table in `doc/`; the full-size RTL with all 16 macros, frozen (the queue size's default moved into `idu_pkg` in 65947b1, and its range check made fatal in every build later, both with the same value and netlist); the reference model and the testbench (all runs pass); coverage (99.7% of lines, 98.9% of branches); mutants (28 of 30 and 20 of 20 in control logic on the default draw, 29 of 30 and 18 of 20 with `--seed 2`, the survivors argued in the review table); timing, electrical, routing, DRC, LVS, IR drop and every other check of the sign-off command but clocks on r13; every own check on r13's final database; the hand-off views and their read-back.
 
 The flow's timing agrees with the sign-off command: the stages after the detailed route read the extracted SPEF for each corner (`runs/r11_timing_correlation.rst`), and on r13 both read +28.1 ps of setup and +7.8 ps of hold. The global-route estimate is calibrated on r10 (M4 to M7 capacitance x1.10) and read +45.4 ps, 17 ps over the extracted figure and inside the 40 ps margin. The ECO stage (`flow/eco.tcl`) swaps threshold flavours on the routed wires and runs in the make chain; r13 needed no swap. An ECO that adds buffers and routes again is not used, since its detailed route broke down on r10 (`runs/r12_eco_and_release.rst`).
 
@@ -61,7 +61,7 @@ CI on a clean clone of aca590d passed (6 passed, 0 failed, about 8 minutes besid
 
 `make signoff` rebuilds the design to GDS, runs the ECO stage, writes the hand-off views (`make views`: GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC, each read back by `make check-views`) and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r13 it took about 65 minutes to the GDS with 12 threads (detailed route 2,430 s) and about 15 minutes for the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
 
-The project's own checks have make targets of their own: `check-floorplan`, `check-scan` (shift through all nine chains), `check-xprop` (four-state Icarus run), `check-shares` (hold buffers and SLVT), `check-fill` (fill-bus positions and budgets, on the extracted parasitics of the final database at SS and FF), `check-queue-range` (stream cycles at 12, 16 and 32 queue entries, at most 520) and `clock-report` (skew and insertion at every flop and macro clock pin). Each has a self-test on a damaged input.
+The project's own checks have make targets of their own: `check-floorplan`, `check-scan` (shift through all nine chains), `check-xprop` (four-state Icarus run), `check-shares` (hold buffers and SLVT), `check-fill` (fill-bus positions and budgets, on the extracted parasitics of the final database at SS and FF), `check-queue-range` (stream cycles at 12, 16 and 32 queue entries, at most 520) and `clock-report` (skew and insertion at every flop and macro clock pin). Each has a self-test on a damaged input. The self-test of `check-queue-range` also requires the sizes 11, 13, 33 and 34 to stop the bench build, and 11, 13 and 33 to stop the synthesis read and the Icarus compile.
 
 ## 5 Required tools
 
