@@ -24,8 +24,18 @@ VIEWS_DATABASE := $(VIEWS_DIR)/gds/$(VIEWS_NAME).gds \
 VIEWS_SDC      := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
                     $(VIEWS_DIR)/sdc/$(VIEWS_NAME)_$(mode)_$(corner).sdc))
 VIEWS_LIB      := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_GDS      := $(basename $(VIEWS_DB)).gds
+VIEWS_SPEF     := $(VIEWS_DIR)/spef/$(VIEWS_NAME)_ss.spef $(VIEWS_DIR)/spef/$(VIEWS_NAME)_ff.spef
+VIEWS_STAMPS   := $(VIEWS_DIR)/stamps
+
+# Sum inputs, with the stage sums' kit lists from the Makefile
+VIEWS_DATABASE_INPUTS = $(VIEWS_DB) $(VIEWS_GDS) flow/views.tcl $(VIEWS_SOURCES) $(KIT_CORNER_VIEWS) \
+                        $(KIT_DIR)/rcx_patterns.rules
+VIEWS_TIMING_INPUTS   = $(VIEWS_DB) $(VIEWS_SPEF) flow/views_timing.tcl $(SDC_SOURCES) $(VIEWS_SOURCES) \
+                        $(KIT_CORNER_VIEWS) $(call kit_libs,TT)
 
 .PHONY: views check-views check-views-selftest
+.NOTINTERMEDIATE: $(VIEWS_STAMPS)/%.sum
 
 # ============================================================================
 # Views
@@ -34,19 +44,27 @@ VIEWS_LIB      := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/$(VIEWS_NAM
 views: $(VIEWS_DATABASE) $(VIEWS_SDC) $(VIEWS_LIB)
 	@cat $(VIEWS_DIR)/logs/*.time
 
-$(VIEWS_DATABASE) &: $(VIEWS_DB) flow/views.tcl $(VIEWS_SOURCES)
+$(VIEWS_STAMPS)/database.sum: $(VIEWS_DB) $(VIEWS_GDS) FORCE
+	+@$(STAGE_SUM) $(VIEWS_DATABASE_INPUTS)
+
+$(VIEWS_DATABASE) &: $(VIEWS_STAMPS)/database.sum
 	@mkdir -p $(VIEWS_DIR)/logs
 	/usr/bin/time -f "database %e s, %M kB" -o $(VIEWS_DIR)/logs/database.time \
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/database.log flow/views.tcl
 
 # One session for each mode and corner; the stem is MODE_CORNER
-$(VIEWS_DIR)/sdc/$(VIEWS_NAME)_%.sdc: $(VIEWS_DATABASE) flow/views_timing.tcl $(wildcard constraints/*.sdc) \
-                                      $(VIEWS_SOURCES)
+$(VIEWS_STAMPS)/sdc_%.sum: $(VIEWS_DATABASE) $(VIEWS_DB) FORCE
+	+@$(STAGE_SUM) $(VIEWS_TIMING_INPUTS)
+
+$(VIEWS_DIR)/sdc/$(VIEWS_NAME)_%.sdc: $(VIEWS_STAMPS)/sdc_%.sum
 	VIEWS_STEP=constraints VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
 	  /usr/bin/time -f "sdc $* %e s, %M kB" -o $(VIEWS_DIR)/logs/sdc_$*.time \
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/sdc_$*.log flow/views_timing.tcl
 
-$(VIEWS_DIR)/lib/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/sdc/$(VIEWS_NAME)_func_%.sdc flow/views_timing.tcl
+$(VIEWS_STAMPS)/lib_%.sum: $(VIEWS_DIR)/sdc/$(VIEWS_NAME)_func_%.sdc $(VIEWS_DATABASE) $(VIEWS_DB) FORCE
+	+@$(STAGE_SUM) $(VIEWS_DIR)/sdc/$(VIEWS_NAME)_func_$*.sdc $(VIEWS_TIMING_INPUTS)
+
+$(VIEWS_DIR)/lib/$(VIEWS_NAME)_%.lib: $(VIEWS_STAMPS)/lib_%.sum
 	VIEWS_STEP=model VIEWS_CORNER=$* \
 	  /usr/bin/time -f "lib $* %e s, %M kB" -o $(VIEWS_DIR)/logs/lib_$*.time \
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/logs/lib_$*.log flow/views_timing.tcl
