@@ -67,8 +67,8 @@ def main():
         lines.append(f"{file_digest(item)}  {item}")
 
     # A dry run cannot see a checkpoint that is still to be built
-    for item in unbuilt:
-        print(f"{stage}: {item} is not built yet, so this dry run cannot tell whether {stage} runs")
+    if unbuilt:
+        print(f"{stage}: {', '.join(unbuilt)} not built yet, so this dry run cannot tell whether {stage} runs")
 
     new = {entry_key(line): line for line in lines}
     if old == new:

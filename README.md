@@ -61,6 +61,8 @@ CI on a clean clone of aca590d passed (6 passed, 0 failed, about 8 minutes besid
 
 `make signoff` rebuilds the design to GDS, runs the ECO stage, writes the hand-off views (`make views`: GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC, each read back by `make check-views`) and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r13 it took about 65 minutes to the GDS with 12 threads (detailed route 2,430 s) and about 15 minutes for the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
 
+Every stage and every hand-off view is rebuilt by content, not by file date. Beside its checkpoint each stage keeps a sum file (`build/shikoku_idu/stamps/3_place.sum`, and `views/stamps/` for the views) with the SHA-256 of every file it reads, the upstream checkpoint and the kit views included, and the environment settings it takes, such as `QUEUE_ENTRIES`. `scripts/stage_sum.py` rewrites a sum only when a checksum differs and stops the build when an input is missing. A fresh checkout or a build folder restored from a cache therefore starts no stage, and a checkpoint rebuilt with the same content starts none below it. `make -n` shows what would run. Because a dry run cannot know a checkpoint before it is rebuilt, it lists a stage below one that will run only when the stage's own inputs have changed. Note that the dry run writes the new sums of the stages it lists, so those stages stay due for the next build even if the edit is undone.
+
 The project's own checks have make targets of their own: `check-floorplan`, `check-scan` (shift through all nine chains), `check-xprop` (four-state Icarus run), `check-shares` (hold buffers and SLVT), `check-fill` (fill-bus positions and budgets, on the extracted parasitics of the final database at SS and FF), `check-queue-range` (stream cycles at 12, 16 and 32 queue entries, at most 520) and `clock-report` (skew and insertion at every flop and macro clock pin). Each has a self-test on a damaged input.
 
 ## 5 Required tools
