@@ -64,7 +64,8 @@ to U5, with the reason in place of a fix.
      - Operations leave the decoders in program order. The older simple
        instruction goes alone in lane 0 during the sequence-table read.
      - compound
-     - not yet run
+     - yes: with the older simple instruction held behind the sequence,
+       compound fails
    * - R4
      - Counting every source slot lets 128 operations hold 384 reads of
        one region. At 256 reads the 8-bit count wraps to 0 and the region
@@ -102,7 +103,8 @@ to U5, with the reason in place of a fix.
      - ``core_rst_n`` is the reset of the whole core and also resets the
        engines, the load DMA and the scratchpad.
      - core_reset
-     - not yet run
+     - yes: with engine models that run on through a core reset,
+       core_reset fails
    * - R8
      - With the core-side acknowledge level reset by ``core_rst_n``, a
        core reset in mid-handshake dropped ``reg_ack`` while ``reg_req``
@@ -130,7 +132,8 @@ to U5, with the reason in place of a fix.
      - The budget subtracts the early macro clock. The clock plan and the
        skew and insertion check cover all 30 pins.
      - Skew and insertion check (lists all 30 macro clock pins)
-     - not yet run
+     - yes: with one macro's write clock cut in the placed database, the
+       report fails on that pin
    * - R11
      - The fill bus ran over the reorder-buffer macros, which block M1 to
        M4, leaving M6 alone for 289 wires across them.
@@ -138,7 +141,8 @@ to U5, with the reason in place of a fix.
      - The reorder-buffer macros sit beside rename, north of the fill-bus
        rows.
      - Floorplan check (no macro under the fill-bus rows)
-     - not yet run
+     - yes: with a reorder-buffer macro moved 10 um south into the
+       fill-bus rows, the floorplan check fails
    * - R12
      - The queue size rule was linear, but the age matrix grows with the
        square of the entry count, so 32 entries give about 69,000 cells
@@ -147,7 +151,11 @@ to U5, with the reason in place of a fix.
      - The size estimate models the square. Area, clock sinks and hold
        budget follow the chosen ``QUEUE_ENTRIES``.
      - First synthesis run record (cells per unit)
-     - not yet run
+     - no: a run record holds no fault to plant. The queue flops of r01
+       and r02 (714 at 16 and 540 at 12 entries) cannot tell the square
+       from a line. ``make synth QUEUE_ENTRIES=32`` at d7e7c07 gave 1,575
+       per queue, exactly the 151 + 29N + N(N-1)/2 of the queue's
+       registers, and a count off that sum would show the estimate wrong
    * - R13
      - Synchronized resets act late, so ``cmd_ready`` and ``reg_ack``
        could stay high for some cycles after a reset pin falls, with no
@@ -156,7 +164,8 @@ to U5, with the reason in place of a fix.
      - The specification states that a reset acts within 4 cycles of its
        clock (2 synchronizer flops and 1 distribution stage).
      - core_reset, reg_reset
-     - not yet run
+     - yes: with a third synchronizer flop in every reset, core_reset
+       fails; reg_reset passes on it
    * - R14
      - The requirement's "issues" could mean selection or the port, which
        differ by two cycles.
@@ -165,7 +174,8 @@ to U5, with the reason in place of a fix.
        registered. The port shows the operation 3 cycles after the
        completion port.
      - chain
-     - not yet run
+     - yes: with the select waiting for the stored ready bits, chain
+       fails
    * - S1
      - Two writes to one buffer in one pair leaked a region. The older
        operation's allocation cleared the dead flag that the younger
@@ -183,7 +193,7 @@ to U5, with the reason in place of a fix.
        earlier operation names a destination buffer and the later one
        names it as a source). Stores may name a destination.
      - memorder
-     - not yet run
+     - yes: with a store's destination dropped, memorder fails
    * - S3
      - A region waiting in the allocation register still met the free
        condition, was returned to the free vector and could be allocated
@@ -192,7 +202,8 @@ to U5, with the reason in place of a fix.
      - A picked region's free bit is cleared on pick, and the dead flag
        is cleared when a region enters the free vector.
      - random1, random2, pressure
-     - not yet run
+     - yes: with the dead flag kept when a region enters the free
+       vector, random1, random2 and pressure fail
    * - S4
      - A core reset alone corrupted a register access in progress,
        because the window row and low word and the read data were reset
@@ -201,7 +212,8 @@ to U5, with the reason in place of a fix.
      - Those registers and a core-side read-data holding register are
        reset by ``reg_rst_n`` synchronized into ``core_clk``.
      - core_reset
-     - not yet run
+     - yes: with the window and read-data registers reset by
+       ``core_rst_n``, core_reset fails
    * - U1
      - Mutant of the default draw. Bit 2 of the constant 0 that REN2 stores
        for an unused source region is inverted.
@@ -262,8 +274,21 @@ to U5, with the reason in place of a fix.
 =========================================
 
 A passing run shows only that the fix works, not that the run would catch the
-fault. The run of each serious finding is therefore shown failing once, on a
-scratch copy of the RTL with that fix disabled and the RTL assertions left
-out, and the result is entered in the last column. The faults were planted one
-at a time and the twelve runs repeated on each. R3, R7 and S2 to S4 have not
-been shown failing yet: their rows say so.
+fault. The run or check of each finding is therefore shown failing once with
+that fix disabled, and the result is entered in the last column. Bench runs
+use a scratch copy of the RTL with the RTL assertions left out. The faults of
+R1, R2, R4 to R6, R8, R9 and S1 were planted one at a time and the twelve runs
+repeated on each.
+
+The faults of R3, R7, R13, R14 and S2 to S4 are kept as patches to the
+sources, and those of R10 and R11 as damage scripts for the placed database,
+in tests/cases/review_faults. ``make check-review-faults`` plants each fault
+on its own scratch copy and runs only the covering runs or check item of its
+row, which must pass on the clean sources and fail on the fault. At commit
+d7e7c07 it caught all nine rows in 666 s. R7's fault is planted in the
+bench's engine models, because the fix is the reset of the whole core that
+those models stand for. R13's fault fails core_reset only. In reg_reset the
+core side of the port, whose reset counts ``core_clk`` cycles, drops the
+acknowledge in time, so ``reg_ack`` still falls within 4 ``reg_clk`` cycles.
+The placed database has no clock tree and fails the report's skew and
+insertion items, so R10 judges only its list of 30 macro clock pins.
