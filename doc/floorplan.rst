@@ -37,13 +37,13 @@ The die is divided into three bands.
   against the south edge of the core. The queue logic reaches north into the
   fill rows.
 
-The routed layout of run r10 is shown below. The floorplan, macros, pins and
+The routed layout of run r15 is shown below. The floorplan, macros, pins and
 grid are those of every run on the frozen outline.
 
 .. figure:: ../runs/pictures/layout_small.png
    :alt: Routed layout of Shikoku-IDU
 
-   Routed layout of run r10, north up. Macros are blue and pins red.
+   Routed layout of run r15, north up. Macros are blue and pins red.
 
 2 Macros
 ========

@@ -38,6 +38,9 @@ r11   4042c80+    global route, stopped  +38.2       0          +14.1 (FF) 0    
 r12   e361166+    global route           +45.4       0          +15.0 (FF) 0         --     85,342     10,680
 r12   acc2265     final, clean route     +28.1 [4]   0          +7.8 (FF)  --        0      85,342     10,680
 r13   c0067be     final, clean route     +28.1 [5]   0          +7.8 (FF)  --        0      85,342     10,680
+r14   ce941a2     global route           +26.2       0          +13.8 (FF) 0         --     85,400     10,678
+r14   ce941a2     final, clean route     +16.1 [6]   0          +4.5 (FF)  --        0      85,400     10,678
+r15   7e4595c     final, clean route     +16.1 [7]   0          +4.5 (FF)  --        0      85,400     10,678
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.
@@ -61,6 +64,13 @@ failed on router patches dropped by the ECO stage.
 
 [5] From the sign-off command (``make signoff`` on r13): SIGNOFF FAIL on clock
 slew at TT alone (68.1 ps on 2 pins).
+
+[6] From the sign-off command (``make signoff`` on r14): clock slew 44.7 ps
+at TT; SIGNOFF FAIL on clocks alone, whose pending row for r13's slew was
+still in that commit and had nothing left under it.
+
+[7] From the sign-off command (``make signoff`` on r15): SIGNOFF PASS, 28
+checks passed, clock slew 44.7 ps at TT.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run. It
 is written by ``make signoff SIGNOFF_ARGS=--record`` and is not edited by

@@ -1,16 +1,16 @@
 name,figure,value
 shikoku_idu,bench_issue_latency_cycles,8
 shikoku_idu,bench_stream_cycles,507
-shikoku_idu,cell_area_um2,10679.6
+shikoku_idu,cell_area_um2,10678.3
 shikoku_idu,core_area_um2,27010.6
 shikoku_idu,die_area_um2,28479.9
 shikoku_idu,excepted_endpoints,580
 shikoku_idu,exceptions,20
-shikoku_idu,hold_slack_ns,0.007846
+shikoku_idu,hold_slack_ns,0.0045
 shikoku_idu,max_delays_ns,16.111
 shikoku_idu,period_ns,1.111
-shikoku_idu,power_mw,39.2811
-shikoku_idu,setup_slack_ns,0.028078
+shikoku_idu,power_mw,39.2483
+shikoku_idu,setup_slack_ns,0.01615
 shikoku_idu,synth_cells,74455
 shikoku_idu,timed_endpoints,37650
-shikoku_idu,wire_length_um,802899
+shikoku_idu,wire_length_um,801404
