@@ -65,13 +65,12 @@ set clock_delay_step_ps   20.0
 set clock_delay_buffer    BUFx8_ASAP7_75t_SL
 set clock_delay_rounds    2
 # Slew at the register clock pins, at SS on this stage's estimate, above
-# which a leaf is regrouped. On r13's slowest leaf the estimate read 70.0 ps
-# at SS and 63.9 ps at TT where the sign-off command read 68.1 ps at TT, so
-# on a long leaf the SS estimate is 3% over the routed TT slew, and 55 ps
-# keeps a leaf about 6 ps under the 60 ps limit. The next slowest leaf of
-# r13's tree read 48.1 ps. A leaf that takes another's sinks may hold up to
-# 25 of them, five over the cluster size.
-set clock_leaf_slew_ps    55.0
+# which a leaf is regrouped. Over r14's 580 leaves the routed TT slew came
+# out up to 19% over this figure (a short leaf read 37.7 ps here and 44.7 ps
+# extracted at TT), so 50 ps keeps a leaf under the 60 ps limit. r13's
+# failing leaf read 70.0 ps here. A leaf that takes another's sinks may
+# hold up to 25 of them, five over the cluster size.
+set clock_leaf_slew_ps    50.0
 set clock_leaf_sinks      25
 set clock_regroup_rounds  2
 

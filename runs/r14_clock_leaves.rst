@@ -76,18 +76,18 @@ corner in a session of its own (``scripts/clock_slew.tcl``): on the
 estimate after the tree, and on the flow's own extraction after detailed
 route, ECO and finish (``reports/*_clock_slew_tt.txt``).
 
-The 55 ps threshold was set from r13, where the tree stage's estimate read
-70.0 ps at SS and 63.9 ps at TT on the failing leaf against the sign-off
-command's 68.1 ps. r14 shows that the estimate under-reads short leaves
-more. Over its 580 leaves the extracted TT slew was 4% over the TT estimate
-at the median and 53% over at most, and 19% over the SS estimate at most
-(``clknet_leaf_101_core_clk_regs``: 37.7 ps at SS estimated, 29.2 ps at TT
-estimated, 44.7 ps at TT extracted). By that ratio a leaf just under 55 ps at
-SS could reach 65 ps at TT after routing, so 55 ps is not a safe bound for
-another tree. A bound of 50 ps holds r14's worst ratio, and no leaf of r14's
-tree reads over 48.1 ps at SS, but the threshold was left at 55 ps in the
-released flow, since r15 was already running on it. The reports after
-detailed route show any leaf that the estimate misses.
+The 55 ps threshold of r14 and r15 was set from r13, where the tree stage's
+estimate read 70.0 ps at SS and 63.9 ps at TT on the failing leaf against
+the sign-off command's 68.1 ps. r14 shows that the estimate under-reads
+short leaves more. Over its 580 leaves the extracted TT slew was 4% over the
+TT estimate at the median and 53% over at most, and 19% over the SS estimate
+at most (``clknet_leaf_101_core_clk_regs``: 37.7 ps at SS estimated,
+29.2 ps at TT estimated, 44.7 ps at TT extracted). By that ratio a leaf just
+under 55 ps at SS could reach 65 ps at TT after routing, so the threshold is
+now 50 ps, which keeps a leaf under 60 ps. A tree stage with 50 ps, run on
+r15's placement after the release, wrote a clock tree database equal to
+r15's byte for byte (SHA-256 of ``4_cts.odb``), with the same three moves,
+so the released layout stands for the flow with 50 ps too.
 
 The five slowest leaves at TT after the fix, estimated after the tree and
 extracted on r15's final database (r14's were the same):
@@ -162,6 +162,7 @@ The release run is recorded in the README with its commit and verdict.
 6 Not run or not checked
 ========================
 
-The threshold of 50 ps that r14's ratio calls for was not run. The tree
-builder's own clustering was not changed, and clock gate copies for the
-command input registers were not tried, since regrouping closed the item.
+Only the tree stage was run with the 50 ps threshold; the stages after it
+take the same database. The tree builder's own clustering was not changed,
+and clock gate copies for the command input registers were not tried, since
+regrouping closed the item.

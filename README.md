@@ -45,11 +45,10 @@ Closed: the specification, interface and review table in `doc/`, in which every 
 
 The flow's timing agrees with the sign-off command: the stages after the detailed route read the extracted SPEF for each corner (`runs/r11_timing_correlation.rst`), and on r15 both read +16.1 ps of setup at SS. Hold at FF reads +7.1 ps in the stage sessions, which load SS and FF together, and +4.5 ps in the sign-off command and the views read-back, one corner a session; the worst path starts at a scan input, whose delay counts from the registers' mean clock arrival. The global-route estimate is calibrated on r10 (M4 to M7 capacitance x1.10) and read +26.2 ps, 10 ps over the extracted figure and inside the 40 ps margin. The ECO stage (`flow/eco.tcl`) swaps threshold flavours on the routed wires and runs in the make chain; r15 needed no swap.
 
-The tree stage regroups clock leaves by position (`runs/r14_clock_leaves.rst`). The tree builder fills its clusters to 20 sinks and puts those left over into the last one, which on r13 left two registers 84 um from the rest of their leaf (68.1 ps at TT). The flow now reports the clock pin slew of every leaf at SS and TT after the tree and on its own extraction after detailed route, ECO and finish, and on r15 it read 44.7 ps at TT, as the sign-off command did.
+The tree stage regroups clock leaves by position (`runs/r14_clock_leaves.rst`). The tree builder fills its clusters to 20 sinks and puts those left over into the last one, which on r13 left two registers 84 um from the rest of their leaf (68.1 ps at TT). The flow now reports the clock pin slew of every leaf at SS and TT after the tree and on its own extraction after detailed route, ECO and finish, and on r15 it read 44.7 ps at TT, as the sign-off command did. r14 showed that the tree stage's estimate under-reads the routed TT slew by up to 19% on short leaves, so the regrouping threshold went from 55 to 50 ps at SS after the release; on r15's placement the tree stage then wrote the same database, byte for byte.
 
 Open:
 
-- The tree stage's slew threshold (55 ps at SS on its estimate) was set from r13's failing leaf. On r14 the estimate under-read the routed TT slew by up to 19% on short leaves, so a leaf just under the threshold could route over 60 ps on another tree. A bound of 50 ps covers that ratio, and no leaf of r15's finished tree reads over 48.1 ps at SS on the estimate, but a tree built with 50 ps was not run (`runs/r14_clock_leaves.rst`).
 - The design is about 74,500 cells after synthesis against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
 
 ## 4 Test
