@@ -11,9 +11,10 @@ r14 and r15: clock leaves by position, release
 ======
 
 Both runs are one ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from an
-empty build folder. r14 ran on ce941a2, with r13's placement copied in
-(the same commit's placement, reproduced), and its sign-off run still held
-r13's pending row for clock slew. r15 ran on 7e4595c from an empty build
+empty build folder, except that r14 on ce941a2 started from the synthesis,
+floorplan and placement of a 12-thread rerun of those stages on 02542a4,
+which gave r13's placement (the same picture). r14's sign-off run still
+held r13's pending row for clock slew. r15 ran on 7e4595c from an empty build
 folder, with the pending rows removed, the queue size taken from the package
 alone, the stages rebuilt by checksums and the review faults in the
 repository. The flow scripts of the two commits are the same, and r15 gave
