@@ -196,6 +196,10 @@ Address  Register          Bits   Access  Reset value  Meaning
 0x20     ``SEQ_ROW``       8:0    RW      0            Next sequence-table row to write
 0x24     ``SEQ_DATA_LO``   31:0   RW      0            Template bits 31:0
 0x28     ``SEQ_DATA_HI``   31:0   RW      0            Template bits 63:32, a write commits the row
+0x30     ``STALL_MAT``     31:0   RO      0            Cycles in which the matrix queue held a ready operation and had no credit, wraps (release 1.1)
+0x34     ``STALL_VEC``     31:0   RO      0            The same for the vector queue (release 1.1)
+0x38     ``STALL_LD``      31:0   RO      0            The same for the load queue (release 1.1)
+0x3C     ``STALL_ST``      31:0   RO      0            The same for the store queue (release 1.1)
 =======  ================  =====  ======  ===========  ================================================
 
 ``STATUS`` therefore reads 0x0000C003 after reset. A write to ``SEQ_DATA_HI``
@@ -207,6 +211,12 @@ registers, not the table, and the table cannot be read. ``CTRL``, ``STATUS``
 and the counters are reset by ``core_rst_n``. ``SEQ_ROW``, ``SEQ_DATA_LO`` and
 ``SEQ_DATA_HI`` are reset by ``reg_rst_n``. The sequence table itself is not
 reset and is loaded at boot.
+
+Release 1.1 adds the four stall counters. They are cleared by ``core_rst_n``
+like the other counters, and a register reset alone leaves them counting. A
+write to them is acknowledged and changes nothing. The counting condition,
+its fixed lag of three cycles and the out-of-credit cycles as the ports show
+them are given in the Shikoku-IDU specification, section 6.3.
 
 Writing 0 to ``CTRL.run`` lowers ``cmd_ready`` from the cycle after the write
 is performed. Pairs already accepted are still processed, so the unit drains

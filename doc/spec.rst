@@ -338,6 +338,47 @@ credits allow 16/(L+3) issues per cycle. The stream of section 2 needs 0.5
 issues per cycle on each engine. 16/(L+3) is at least 0.5 for L up to 29, so
 the engine latency bound is 29 cycles.
 
+6.3 Stall counters
+------------------
+
+Release 1.1 adds one stall counter per engine, so that software can see which
+engine holds a program back. ``STALL_MAT``, ``STALL_VEC``, ``STALL_LD`` and
+``STALL_ST`` (Shikoku-IDU interface, section 5.2) count the cycles in which
+the queue of their engine holds a ready operation while the engine has no
+credit.
+
+Each queue forms this condition from flops alone. Some valid entry has all
+three stored ready bits set, the credit count is 0, and no credit returns in
+the cycle, which means that the registered completion of the engine's own bus
+is low. The wakeup of the same cycle is not used, in the same way as for the
+certain free of section 5.6, so the condition needs no tag comparators of its
+own. An operation whose last source wakes in cycle t is counted from cycle
+t+1.
+
+The condition of cycle t is registered in the queue, registered again beside
+the counters in the register port, and added to the counter at the end of
+cycle t+2. It is therefore included in the counter value from cycle t+3 on. A
+read returns the counter value of the ``core_clk`` cycle in which the access
+is performed, as for the other counters. The counters wrap at 2^32, and
+their reset is given in the Shikoku-IDU interface, section 5.2.
+
+At the ports, the credit of an operation is taken in its select cycle, two
+cycles before the operation appears on ``iss_E_valid``, and it returns in the
+cycle after the operation's completion is seen on ``cmp_E_valid``. Engine E is
+therefore out of credits in cycle t exactly when the operations seen on
+``iss_E_valid`` in cycles up to t+1, less the completions seen on
+``cmp_E_valid`` in cycles up to t-1, number 16. Consecutive cycles of this
+kind form one episode. The last credit of an episode is taken in the cycle
+before the episode starts, and its operation appears on the issue port one
+cycle after the start, so a count of the issues up to cycle t finds every
+episode one cycle late and comes out one cycle short. A stall counter never
+exceeds the number of out-of-credit cycles of its engine since the last core
+reset. When ready operations of the engine wait in its queue in every cycle
+of an episode, the counter advances by exactly the length of that episode.
+
+An idle unit has no queued operation, so every stall counter is still, and
+software reads settled values once ``STATUS.idle`` is 1.
+
 7 Reorder buffer
 ================
 
