@@ -14,6 +14,7 @@ STALL_SOURCES    := $(sort $(shell find rtl tb model constraints -type f)) $(STA
 STALL_COPY       := $(addprefix $(STALL_SRC)/,$(STALL_SOURCES))
 STALL_RTL        := $(addprefix $(STALL_SRC)/,$(RTL))
 STALL_SRC_FLOW   := $(addprefix $(STALL_SRC)/,$(STALL_FLOW))
+STALL_RTL_SUMS   := $(STALL_DIR)/rtl_sums.txt
 STALL_APPLIED    := $(STALL_DIR)/applied_patches.txt
 
 STALL_SYNTH_OUTPUTS := $(STALL_DIR)/1_synth.v $(STALL_DIR)/sync_first_stages.txt
@@ -32,8 +33,10 @@ $(STALL_STAMPS)/src.sum: FORCE
 # The patches are made against the frozen files, so every line that patch
 # prints other than the file names (an offset, fuzz, a reject, a skipped
 # file) stops the copy. The list of applied patches is written last, so a
-# failed copy is never taken as built.
-$(STALL_COPY) $(STALL_APPLIED) &: $(STALL_STAMPS)/src.sum
+# failed copy is never taken as built. The checksums of the patched rtl/
+# also cover a file that a patch adds, which the synthesis sum could not
+# name in advance.
+$(STALL_COPY) $(STALL_RTL_SUMS) $(STALL_APPLIED) &: $(STALL_STAMPS)/src.sum
 	rm -rf $(STALL_SRC) $(STALL_APPLIED)
 	@mkdir -p $(STALL_SRC)/flow $(STALL_DIR)/logs
 	cp -R rtl tb model constraints $(STALL_SRC)/
@@ -50,6 +53,7 @@ $(STALL_COPY) $(STALL_APPLIED) &: $(STALL_STAMPS)/src.sum
 	    echo "stall-src: $$file does not apply cleanly (exit $$status), see $$log"; exit 1; \
 	  fi; \
 	done
+	cd $(STALL_SRC) && sha256sum rtl/*.sv > ../$(notdir $(STALL_RTL_SUMS))
 	sha256sum $(STALL_PATCHES) > $(STALL_APPLIED).new
 	mv $(STALL_APPLIED).new $(STALL_APPLIED)
 
@@ -59,9 +63,9 @@ $(STALL_COPY) $(STALL_APPLIED) &: $(STALL_STAMPS)/src.sum
 
 stall-synth: $(STALL_DIR)/1_synth.v
 
-STALL_SYNTH_INPUTS = $(STALL_RTL) $(STALL_SRC_FLOW) $(call kit_libs,SS) $(MACRO_LIBS)
+STALL_SYNTH_INPUTS = $(STALL_RTL_SUMS) $(STALL_RTL) $(STALL_SRC_FLOW) $(call kit_libs,SS) $(MACRO_LIBS)
 
-$(STALL_STAMPS)/1_synth.sum: $(STALL_RTL) $(STALL_SRC_FLOW) FORCE
+$(STALL_STAMPS)/1_synth.sum: $(STALL_RTL_SUMS) $(STALL_RTL) $(STALL_SRC_FLOW) FORCE
 	+@$(STAGE_SUM) $(STALL_SYNTH_INPUTS)
 
 # synth.tcl reads rtl/ and flow/ from the folder it runs in, so it runs in
