@@ -206,8 +206,9 @@ ci:
 	bash scripts/ci.sh
 
 # ============================================================================
-# Sign-off: the command on the final database, then every own check on it.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off: the command on the final database, then every own check on it,
+# for release 1.0 and then for the release 1.1 ECO on its database
+# (mk/stall_eco.mk). SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # ============================================================================
 
 signoff: $(BUILD_DIR)/6_final.gds
@@ -220,6 +221,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	grep -E "PASS|FAIL|Error" $(BUILD_DIR)/logs/own_checks.log; \
+	$(MAKE) signoff-stall-eco || status=1; \
 	exit $$status
 
 # Every own check, on DB (the placed database unless given)

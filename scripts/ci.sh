@@ -6,6 +6,7 @@
 set -uo pipefail
 
 config=signoff/shikoku_idu.toml
+stall_config=signoff/shikoku_idu_stall.toml
 log_dir=build/ci
 threads=${THREADS:-4}
 mkdir -p "$log_dir"
@@ -48,6 +49,12 @@ judge macro_views
 run signoff_rtl signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff-ci &
 rtl_job=$!
 
+# Release 1.1 runs its bench on the patched copy of the sources
+run stall_src make stall-src
+judge stall_src
+run signoff_stall signoff run "$stall_config" --only lock,design,bench,mutants,coverage --out build/signoff-ci-stall &
+stall_job=$!
+
 run flow make ci-flow THREADS="$threads"
 judge flow
 run signoff_early signoff run "$config" --early build/shikoku_idu/3_place.odb --out build/signoff-early
@@ -59,6 +66,8 @@ judge selftest
 
 wait "$rtl_job"
 judge signoff_rtl
+wait "$stall_job"
+judge signoff_stall
 
 echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [ "$failed" -eq 0 ]
