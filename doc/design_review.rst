@@ -13,7 +13,10 @@ Shikoku-IDU design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 The first review found R1 to R14, and a second review of the corrected plan
-found S1 to S4. The specification carries every fix. The findings, their
+found S1 to S4. The plan of release 1.1, which adds the engine stall counters
+by a functional ECO on the routed release 1.0 database, was reviewed in the
+same way and gave E1 to E8. The specification and the ECO flow carry every
+fix. The findings, their
 fixes and the bench runs or project checks that cover them are listed in the
 table below, with the run names of the specification, section 16. Later work
 that changes the architecture is reviewed in the same way and added here.
@@ -269,6 +272,92 @@ to U5, with the reason in place of a fix.
        so the mutant stays a survivor.
      - No run, because no port changes
      - no: equivalent at the ports
+
+   * - E1
+     - A stall condition of "every source ready or woken" without the
+       credit exists on no net of release 1.0, so the ECO would copy every
+       wakeup comparator: about 1,750 cells per queue, 7,000 in all, which
+       takes the drop from 1.90% to about 2.06% and loads the
+       completion-region flops of the wakeup loop.
+     - Serious
+     - The condition reads flops only (valid, stored ready bits, zero
+       credits with none returning). A source woken in cycle t counts from
+       t+1.
+     - The synthesized difference (``reports/eco_diff.txt``: 136 registers
+       and 706 gates, 226 gates of the old read multiplexer removed), the
+       cells-added goal and the drop of the ECO's sign-off run
+     - yes: with the woken term in the condition, chain fails on its exact
+       count (``make stall-check-faults``)
+   * - E2
+     - Counted from the issue port alone, an engine with 16 credits and
+       20 independent operations is out of credits in cycles 16 to 31 but
+       holds 16 operations at its port only in cycles 17 to 31, so a bench
+       bound built that way fails once per episode on correct RTL.
+     - Serious
+     - The specification defines the term from the ports as issues through
+       t+1 less completions through t-1 equal to 16.
+     - Exact counts for all four engines in regport, chain, core_reset and
+       reg_reset; the port bound on every read in every run
+     - yes: with the issue-port definition in the RTL, regport, chain,
+       core_reset and reg_reset fail
+   * - E3
+     - About 130 new sinks near the register port cannot all join start
+       leaves within 25 sinks, so new leaf buffers are needed, and the
+       frozen clock tree check fails on tree cells that the plan did not
+       list. Loaded leaves also move paths outside the repair.
+     - Serious
+     - Added clock buffers and sinks are listed as exceptions of the frozen
+       start, with their reason, and counted in the size goal. Repair and
+       the clock report cover every sink of a leaf whose load changed.
+     - The sign-off frozen check and ``make stall-clock-report`` on the
+       ECO's database
+     - yes: without the exceptions, the frozen check fails on 144 clock tree
+       changes (8 leaf buffers, 136 sinks)
+   * - E4
+     - The final database has every free site filled, and the incremental
+       global and detailed route had failed twice on this block (3.2 and
+       1.5 million violations).
+     - Serious
+     - The ECO starts from the routed database before fill, destroys the
+       wires of every net whose pins changed, and routes those nets in a
+       window around held wiring. The round was proven on a trial patch
+       first (``runs/r16_eco_trial_round.rst``).
+     - r16 (trial round, clean route); the routing and DRC checks of the
+       ECO's sign-off run
+     - yes: the in-place detailed route of the trial's nets built its first
+       iteration over the whole die and was stopped (r16, first attempt)
+   * - E5
+     - The requirements sign a design off on one ``make signoff`` from a
+       clean checkout, ECOs included, and the plan's ``eco`` target was
+       already the release 1.0 threshold-swap stage.
+     - Minor
+     - ``make signoff`` signs off release 1.0 and then the ECO level, whose
+       targets are ``stall-eco`` and ``signoff-stall-eco``.
+     - The release run of ``make signoff``
+     - no: nothing to plant
+   * - E6
+     - The bench already has twelve runs, the sign-off command's maximum.
+     - Minor
+     - The directed stall cases go into existing runs.
+     - The sign-off design check on the ECO level
+     - no: not planted
+   * - E7
+     - A counter flop on the reg_clk chain would mix clock domains in one
+       chain.
+     - Minor
+     - New flops join the nearest core_clk chain (0 to 7), and the chain
+       list is rewritten.
+     - ``make stall-check-scan`` (shift through all nine chains of the
+       ECO's database) and the floorplan check's chain items
+     - no: not planted
+   * - E8
+     - The tree stage's estimate under-reads the routed clock slew at TT by
+       up to 19% on short leaves.
+     - Minor
+     - New leaves follow the release 1.0 rule, 50 ps at SS on the estimate.
+     - ``reports/eco_clock_leaves.txt`` of the ECO round and the clock slew
+       of the ECO's sign-off run
+     - no: not planted
 
 2 Showing that each run detects its fault
 =========================================
