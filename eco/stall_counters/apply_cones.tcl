@@ -299,6 +299,84 @@ foreach inst $new_insts {
 }
 
 # ============================================================================
+# Nearest copy of each start signal
+# ============================================================================
+
+# Release 1.0's repair buffered many start nets, so a signal that a new cell
+# reads is often available from a buffer near the cell. Each new input on a
+# start net moves to the nearest copy in that net's buffer tree, which keeps
+# the new wires short and the new load off the original driver. Hold
+# buffers carry a delayed copy and are left out.
+proc buffer_copies {net} {
+  set copies [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [$output getSigType] ne "CLOCK" && [lsearch -exact $copies $output] < 0} {
+        lappend copies $output
+        lappend queue $output
+      }
+    }
+  }
+  return $copies
+}
+
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  return ""
+}
+
+set copies_cache [dict create]
+set retargeted 0
+foreach inst $new_insts {
+  lassign [inst_centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $start_pins [$net getName]]
+        || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} {
+      continue
+    }
+    if {![dict exists $copies_cache [$net getName]]} {
+      dict set copies_cache [$net getName] [buffer_copies $net]
+    }
+    set best $net
+    set best_distance 1e18
+    foreach copy [dict get $copies_cache [$net getName]] {
+      set centre [driver_centre $copy]
+      if {$centre eq ""} {
+        continue
+      }
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $copy
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr retargeted
+    }
+  }
+}
+utl::info FLW 325 "$retargeted new inputs moved to a nearer copy of their start signal"
+
+# ============================================================================
 # Scan
 # ============================================================================
 
