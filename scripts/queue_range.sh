@@ -11,9 +11,11 @@ work_dir=build/tb_work/queue_range
 jobs=3
 build_seconds=900
 run_seconds=120
+source_root=.
+latency_limit=
 
 usage() {
-  echo "usage: scripts/queue_range.sh [--sizes \"12 16 32\"] [--limit CYCLES] [--work DIR] [--jobs N]"
+  echo "usage: scripts/queue_range.sh [--sizes \"12 16 32\"] [--limit CYCLES] [--work DIR] [--jobs N] [--root DIR] [--latency CYCLES]"
   exit 2
 }
 
@@ -23,6 +25,8 @@ while [ $# -gt 0 ]; do
     --limit) [ $# -ge 2 ] || usage; limit=$2; shift 2 ;;
     --work)  [ $# -ge 2 ] || usage; work_dir=$2; shift 2 ;;
     --jobs)  [ $# -ge 2 ] || usage; jobs=$2; shift 2 ;;
+    --root)  [ $# -ge 2 ] || usage; source_root=${2%/}; shift 2 ;;
+    --latency) [ $# -ge 2 ] || usage; latency_limit=$2; shift 2 ;;
     *)       echo "unknown argument $1"; usage ;;
   esac
 done
@@ -51,11 +55,24 @@ finish() {
 # Inputs
 # ============================================================================
 
+# Sources named in design.json are read below the source root, which holds
+# rtl/, tb/ and model/ in the same layout (a patched copy of them)
+in_root() {
+  if [ "$source_root" = . ]; then
+    echo "$1"
+  else
+    echo "$source_root/$1"
+  fi
+}
+
 package=rtl/idu_pkg.sv
 size_line="^( *localparam int QUEUE_ENTRIES_DEFAULT *= *)[0-9]+;"
 
 if ! [[ $limit =~ ^[0-9]+$ ]]; then
   item FAIL input "limit '$limit' is not a cycle count"
+fi
+if [ -n "$latency_limit" ] && ! [[ $latency_limit =~ ^[0-9]+$ ]]; then
+  item FAIL input "latency limit '$latency_limit' is not a cycle count"
 fi
 if ! [[ $jobs =~ ^[1-9][0-9]*$ ]]; then
   item FAIL input "jobs '$jobs' is not a positive count"
@@ -73,15 +90,18 @@ for tool in verilator make python3 timeout sed grep; do
     item FAIL input "$tool not found on the path"
   fi
 done
-for input in design.json $package; do
+if [ ! -d "$source_root" ]; then
+  item FAIL input "source root $source_root is not a folder"
+fi
+for input in design.json "$(in_root $package)"; do
   if [ ! -f "$input" ]; then
     item FAIL input "missing $input"
   fi
 done
 [ $failures -eq 0 ] || finish
 
-if [ "$(grep -cE "$size_line" $package)" != 1 ]; then
-  item FAIL input "$package has no single 'localparam int QUEUE_ENTRIES_DEFAULT = N;' line to set"
+if [ "$(grep -cE "$size_line" "$(in_root $package)")" != 1 ]; then
+  item FAIL input "$(in_root $package) has no single 'localparam int QUEUE_ENTRIES_DEFAULT = N;' line to set"
 fi
 
 # Design files, then the bench files, in design.json order
@@ -97,20 +117,31 @@ period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clock
 
 mapfile -t design_files <<< "$design_list"
 mapfile -t bench_files <<< "$bench_list"
-macro_models=(rtl/macros/*.sv)
+macro_models=("$(in_root rtl/macros)"/*.sv)
 for file in "${design_files[@]}" "${bench_files[@]}"; do
-  if [ ! -f "$file" ]; then
-    item FAIL input "missing $file, named in design.json"
+  if [ ! -f "$(in_root "$file")" ]; then
+    item FAIL input "missing $(in_root "$file"), named in design.json"
   fi
 done
 if [ ! -f "${macro_models[0]}" ]; then
-  item FAIL input "no macro models in rtl/macros"
+  item FAIL input "no macro models in $(in_root rtl/macros)"
 fi
 if ! printf "%s\n" "${design_files[@]}" | grep -qx "$package"; then
   item FAIL input "$package is not among the design files"
 fi
 [ $failures -eq 0 ] || finish
-item PASS input "$(verilator --version | head -1), ${#design_files[@]} design files, ${#bench_files[@]} bench files, sizes $sizes, limit $limit cycles"
+bench_sources=()
+for file in "${bench_files[@]}"; do
+  bench_sources+=("$(in_root "$file")")
+done
+extras=""
+if [ -n "$latency_limit" ]; then
+  extras=", latency limit $latency_limit cycles"
+fi
+if [ "$source_root" != . ]; then
+  extras="$extras, sources from $source_root"
+fi
+item PASS input "$(verilator --version | head -1), ${#design_files[@]} design files, ${#bench_files[@]} bench files, sizes $sizes, limit $limit cycles$extras"
 
 # ============================================================================
 # One build and one stream run per size
@@ -136,9 +167,9 @@ for size in $sizes; do
   mkdir -p "$size_dir"
 
   # The design's package with the queue size set, in place of rtl/idu_pkg.sv
-  sed -E "s/$size_line/\1$size;/" $package > "$size_dir/idu_pkg.sv"
+  sed -E "s/$size_line/\1$size;/" "$(in_root $package)" > "$size_dir/idu_pkg.sv"
   if ! grep -qE "^ *localparam int QUEUE_ENTRIES_DEFAULT *= *$size;" "$size_dir/idu_pkg.sv"; then
-    item FAIL "entries $size" "the queue size could not be set in the copy of $package"
+    item FAIL "entries $size" "the queue size could not be set in the copy of $(in_root $package)"
     continue
   fi
   sources=()
@@ -146,7 +177,7 @@ for size in $sizes; do
     if [ "$file" = "$package" ]; then
       sources+=("$size_dir/idu_pkg.sv")
     else
-      sources+=("$file")
+      sources+=("$(in_root "$file")")
     fi
   done
 
@@ -159,7 +190,7 @@ for size in $sizes; do
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --Mdir "$size_dir/obj" -o bench --top-module "$bench_top" \
-    "$work_dir/clock_gate_cell.sv" "${macro_models[@]}" "${sources[@]}" "${bench_files[@]}" > "$build_log" 2>&1
+    "$work_dir/clock_gate_cell.sv" "${macro_models[@]}" "${sources[@]}" "${bench_sources[@]}" > "$build_log" 2>&1
   build_status=$?
   build_time=$((SECONDS - start))
   if [ $build_status -eq 124 ]; then
@@ -192,6 +223,30 @@ for size in $sizes; do
     item FAIL "entries $size" "$cycles cycles, but the run failed its checks (exit $run_status, ${verdict:-no verdict}), log $run_log"
   else
     item PASS "entries $size" "$cycles cycles, limit $limit (build $build_time s, run $run_time s)"
+  fi
+
+  # Acceptance to issue on an idle unit, when a limit is given
+  [ -n "$latency_limit" ] || continue
+  run_log=$size_dir/latency.log
+  start=$SECONDS
+  timeout $run_seconds "$size_dir/obj/bench" +verilator+seed+1 +test=latency +period_ns="$period_ns" > "$run_log" 2>&1
+  run_status=$?
+  run_time=$((SECONDS - start))
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$run_log" | tail -1)
+  figure=$(grep -E "^FIGURE issue_latency_cycles" "$run_log" | tail -1)
+  cycles=$(sed -nE "s/^FIGURE issue_latency_cycles ([0-9]+)$/\1/p" <<< "$figure")
+  if [ $run_status -eq 124 ]; then
+    item FAIL "latency $size" "run passed $run_seconds s, log $run_log"
+  elif [ -z "$figure" ]; then
+    item FAIL "latency $size" "no 'FIGURE issue_latency_cycles' line, exit $run_status, ${verdict:-no verdict}, log $run_log"
+  elif [ -z "$cycles" ]; then
+    item FAIL "latency $size" "cannot parse '$figure', log $run_log"
+  elif [ "$cycles" -gt "$latency_limit" ]; then
+    item FAIL "latency $size" "$cycles cycles, over the limit of $latency_limit"
+  elif [ "$verdict" != "BENCH PASS" ] || [ $run_status -ne 0 ] || grep -qE "^BENCH FAIL|%Error|Assertion failed" "$run_log"; then
+    item FAIL "latency $size" "$cycles cycles, but the run failed its checks (exit $run_status, ${verdict:-no verdict}), log $run_log"
+  else
+    item PASS "latency $size" "$cycles cycles, limit $latency_limit (run $run_time s)"
   fi
 done
 
