@@ -13,9 +13,10 @@ only=""
 build_seconds=900
 run_seconds=120
 check_seconds=900
+source_root=.
 
 usage() {
-  echo "usage: scripts/review_faults.sh [--rows FILE] [--work DIR] [--db PLACED.odb] [--jobs N] [--only \"R3 S2\"]"
+  echo "usage: scripts/review_faults.sh [--rows FILE] [--work DIR] [--db PLACED.odb] [--jobs N] [--only \"R3 S2\"] [--root DIR]"
   exit 2
 }
 
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --db)   [ $# -ge 2 ] || usage; placed_db=$2; shift 2 ;;
     --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift 2 ;;
     --only) [ $# -ge 2 ] || usage; only=$2; shift 2 ;;
+    --root) [ $# -ge 2 ] || usage; source_root=${2%/}; shift 2 ;;
     *)      echo "unknown argument $1"; usage ;;
   esac
 done
@@ -72,6 +74,16 @@ for input in design.json "$rows_file"; do
 done
 [ $failures -eq 0 ] || finish
 
+# The sources named in design.json are copied from below the source root,
+# which holds rtl/, tb/ and model/ in the same layout (a patched copy of them)
+in_root() {
+  if [ "$source_root" = . ]; then
+    echo "$1"
+  else
+    echo "$source_root/$1"
+  fi
+}
+
 json() {
   python3 -c "import json, sys; data = json.load(open('design.json')); $1"
 }
@@ -92,12 +104,12 @@ mapfile -t design_files <<< "$design_list"
 mapfile -t bench_files <<< "$bench_list"
 mapfile -t source_folders < <(printf "%s\n" "${design_files[@]}" "${bench_files[@]}" | cut -d/ -f1 | sort -u)
 for file in "${design_files[@]}" "${bench_files[@]}"; do
-  if [ ! -f "$file" ]; then
-    item FAIL input: "missing $file, named in design.json"
+  if [ ! -f "$(in_root "$file")" ]; then
+    item FAIL input: "missing $(in_root "$file"), named in design.json"
   fi
 done
-if ! compgen -G "rtl/macros/*.sv" > /dev/null; then
-  item FAIL input: "no macro models in rtl/macros"
+if ! compgen -G "$(in_root rtl/macros)/*.sv" > /dev/null; then
+  item FAIL input: "no macro models in $(in_root rtl/macros)"
 fi
 
 # Rows file, one entry a line:
@@ -202,7 +214,11 @@ if [ ${#needed_checks[@]} -gt 0 ]; then
   fi
 fi
 [ $failures -eq 0 ] || finish
-echo "$(verilator --version | head -1); ${#selected[@]} row(s); runs: ${needed_runs[*]:-none}; checks on $placed_db: ${#needed_checks[@]}"
+roots=""
+if [ "$source_root" != . ]; then
+  roots="; sources from $source_root"
+fi
+echo "$(verilator --version | head -1); ${#selected[@]} row(s); runs: ${needed_runs[*]:-none}; checks on $placed_db: ${#needed_checks[@]}$roots"
 
 mkdir -p "$work_dir"
 work_dir=$(cd "$work_dir" && pwd)
@@ -228,7 +244,9 @@ copy_sources() {
   local case_dir=$1
   rm -rf "$case_dir"
   mkdir -p "$case_dir/src"
-  cp -r "${source_folders[@]}" "$case_dir/src/"
+  for folder in "${source_folders[@]}"; do
+    cp -r "$(in_root "$folder")" "$case_dir/src/"
+  done
 }
 
 # The RTL assertions are left out (--no-assert), so that a fault must be
