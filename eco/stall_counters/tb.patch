@@ -224,69 +224,10 @@
    // Sequence-table rows through the register window
    task automatic load_rows(int first, template_t rows [$]);
      u_reg.write(SEQ_ROW, 32'(first));
-@@ -394,13 +478,19 @@ module shikoku_idu_tb;
-   // queue fills and rename holds. Completions then come back one at a time,
-   // so each credit selects among a full queue of ready operations, and the
-   // scoreboard checks that the oldest goes first.
--  task automatic stall_engine(int engine, string what, bit check_hold = 0);
-+  task automatic stall_engine(int engine, string what, bit check_hold = 0, bit reg_reset_inside = 0);
-     int          first;
-     int          issued;
-     longint      at;
-+    longint      start;
-     logic [31:0] count_before;
-     logic [31:0] value;
-+    logic [31:0] stalls [NUM_ENGINES];
-+    int          expected [NUM_ENGINES];
- 
-+    check_idle(what);
-+    read_stalls(stalls);
-+    start = cycle;
-     first = model.operations.size();
-     for (int p = 0; p < 40; p++) begin
-       if (p % 5 == 2) begin
-@@ -433,6 +523,22 @@ module shikoku_idu_tb;
-       end
-     end
- 
-+    // The engine has no credit and its queue is full of ready operations,
-+    // so its counter moves in every cycle, a register reset or not
-+    if (reg_reset_inside) begin
-+      u_reg.read(stall_address(engine), count_before);
-+      @(negedge reg_clk);
-+      reg_rst_n <= 1'b0;
-+      reg_cycles(5);
-+      @(negedge reg_clk);
-+      reg_rst_n <= 1'b1;
-+      u_reg.read(stall_address(engine), value);
-+      if (value <= count_before) begin
-+        bench_fail($sformatf("%s: stall counter read %0d before a register reset and %0d after it",
-+                             what, count_before, value));
-+      end
-+    end
-+
-     // Completions one to four cycles apart, in program order, with a pause
-     // after every sixth so that the queue refills at full rate
-     at = cycle + 1;
-@@ -441,6 +547,113 @@ module shikoku_idu_tb;
-       at += (i - first) % 6 == 5 ? 30 : longint'($urandom_range(4, 1));
-     end
+@@ -443,6 +527,148 @@ module shikoku_idu_tb;
      drain(what);
-+
-+    // Rename keeps the queue from running empty until the last operation is
-+    // in it, so one waits ready in every out-of-credit cycle before the
-+    // select of the last, two cycles before its issue
-+    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      expected[e] = 0;
-+    end
-+    expected[engine] = model.credit_out_cycles(engine, start, model.operations[last_op()].issue_cycle - 2);
-+    if (expected[engine] < 100) begin
-+      bench_fail($sformatf("%s: engine %0d was out of credits with work waiting for %0d cycles only",
-+                           what, engine, expected[engine]));
-+    end
-+    check_stall_change(what, stalls, expected);
-+  endtask
-+
+   endtask
+ 
 +  // Operations that wait for a source while their engine has no credit. The
 +  // producer's completion in cycle c wakes them in c+1 and sets their stored
 +  // ready bits at its end, so they count from c+2. Each returned credit then
@@ -338,51 +279,101 @@
 +    check_stall_change($sformatf("engine %0d, operations woken without a credit", engine), stalls, expected);
 +  endtask
 +
-+  // Every engine in turn takes its credits and holds them with four ready
-+  // operations queued behind, so that all four counters move. Each engine's
-+  // operations arrive before its credits run out.
-+  task automatic stall_all(string what);
-+    int          first [NUM_ENGINES];
++  // Every engine takes 15 of its credits with held operations, and then
++  // three pairs of independent ones arrive. The older operation of the first
++  // pair takes the last credit, and the younger one waits beside it from the
++  // same edge, so a ready operation waits in every out-of-credit cycle until
++  // the last of the pairs is selected, two cycles before its issue. The held
++  // operations then complete one at a time, and each returned credit
++  // selects one waiting operation.
++  task automatic stall_exact(string what, bit reg_reset_inside = 0);
++    int          ops [NUM_ENGINES][$];
 +    int          last [NUM_ENGINES];
 +    longint      start;
++    longint      at;
 +    logic [31:0] stalls [NUM_ENGINES];
++    logic [31:0] value_before;
++    logic [31:0] value;
 +    int          expected [NUM_ENGINES];
 +
 +    check_idle(what);
 +    read_stalls(stalls);
 +    start = cycle;
++
++    // 15 credits held
 +    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      first[e] = model.operations.size();
-+      for (int p = 0; p < (ENGINE_CREDITS + 4) / 2; p++) begin
-+        void'(push_pair(simple(make_op(e, 1, 30 + p % 4, 0)), simple(make_op(e, 0, 0, 1, 20 + p % 3))));
++      for (int k = 0; k < ENGINE_CREDITS - 1; k += 2) begin
++        if (k + 1 < ENGINE_CREDITS - 1) begin
++          void'(push_pair(simple(make_op(e, 1, 30 + k % 4, 0)), simple(make_op(e, 0, 0, 1, 20 + k % 3))));
++          ops[e].push_back(last_op() - 1);
++        end else begin
++          void'(push_pair(empty(k % 4 == 2), simple(make_op(e, 1, 30 + k % 4, 0))));
++        end
++        ops[e].push_back(last_op());
++      end
++      foreach (ops[e][k]) begin
++        hold_op(ops[e][k]);
++      end
++    end
++    for (int e = 0; e < NUM_ENGINES; e++) begin
++      wait_issued(ops[e][ENGINE_CREDITS - 2]);
++    end
++
++    // Three pairs, the first taking the last credit
++    for (int e = 0; e < NUM_ENGINES; e++) begin
++      for (int p = 0; p < 3; p++) begin
++        void'(push_pair(simple(make_op(e, 1, 34 + p, 1, 21 + p)), simple(make_op(e, p % 2, 37 + p, 2, 20, 22))));
++        ops[e].push_back(last_op() - 1);
++        ops[e].push_back(last_op());
 +        hold_op(last_op() - 1);
 +        hold_op(last_op());
 +      end
 +      last[e] = last_op();
 +    end
 +    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      wait_issued(first[e] + ENGINE_CREDITS - 1);
++      wait_issued(ops[e][ENGINE_CREDITS - 1]);
 +    end
-+    core_cycles(20);
++    core_cycles(30);
++
++    // The counters keep counting through a register reset
++    if (reg_reset_inside) begin
++      for (int e = 0; e < NUM_ENGINES; e++) begin
++        u_reg.read(stall_address(e), value_before);
++        @(negedge reg_clk);
++        reg_rst_n <= 1'b0;
++        reg_cycles(5);
++        @(negedge reg_clk);
++        reg_rst_n <= 1'b1;
++        u_reg.read(stall_address(e), value);
++        if (value <= value_before) begin
++          bench_fail($sformatf("%s: engine %0d stall counter read %0d before a register reset and %0d after it",
++                               what, e, value_before, value));
++        end
++      end
++    end
++
++    at = cycle + 1;
 +    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      for (int i = first[e]; i <= last[e]; i++) begin
-+        release_op(i, cycle + 1 + 2 * (i - first[e]));
++      foreach (ops[e][k]) begin
++        release_op(ops[e][k], at + 3 * k);
 +      end
 +    end
 +    drain(what, 2000);
 +
 +    for (int e = 0; e < NUM_ENGINES; e++) begin
 +      expected[e] = model.credit_out_cycles(e, start, model.operations[last[e]].issue_cycle - 2);
-+      if (expected[e] < 20) begin
++      if (expected[e] < 40) begin
 +        bench_fail($sformatf("%s: engine %0d was out of credits with work waiting for %0d cycles only",
 +                             what, e, expected[e]));
 +      end
 +    end
 +    check_stall_change(what, stalls, expected);
-   endtask
- 
++  endtask
++
    // One credit against a filling queue. All 16 credits are held, a prefix
-@@ -1374,6 +1587,11 @@ module shikoku_idu_tb;
+   // of pairs takes the lowest rows, and returned credits empty its oldest
+   // rows, so that a chosen pair of slots is oldest. Back-to-back pairs then
+@@ -1374,6 +1600,11 @@ module shikoku_idu_tb;
        sure_free_select(e);
      end
  
@@ -394,14 +385,14 @@
      check_idle("chain");
      check_counters("chain");
    endtask
-@@ -1860,6 +2078,27 @@ module shikoku_idu_tb;
+@@ -1860,6 +2091,27 @@ module shikoku_idu_tb;
        source_pause = 0;
      end
  
 +    // Each stall counter, once it has moved, read by an access that waits
 +    // through a core reset and is performed in the first cycle after it
 +    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      stall_all($sformatf("stall counters before core reset %0d", e));
++      stall_exact($sformatf("stall counters before core reset %0d", e));
 +      source_pause = 1;
 +      fork
 +        core_reset_pulse(40, $sformatf("stall counter %0d across a core reset", e));
@@ -422,12 +413,12 @@
      // An access issued during the reset waits for its end
      source_pause = 1;
      fork
-@@ -1877,9 +2116,14 @@ module shikoku_idu_tb;
+@@ -1877,9 +2129,14 @@ module shikoku_idu_tb;
      end
  
      // Access and command in the first cycle after the reset ends
 +    source_pause = 0;
-+    stall_all("stall counters before the last core reset");
++    stall_exact("stall counters before the last core reset");
      core_reset_pulse(16, "first cycle after reset");
      u_reg.expect_read(CTRL, 32'h1);
      u_reg.expect_read(PAIR_COUNT, 32'h0);
@@ -437,19 +428,17 @@
      void'(push_pair(simple(make_op(ENGINE_LD, 1, 3, 1, 3)), simple(make_op(ENGINE_ST, 0, 0, 1, 3))));
      source_pause = 0;
      drain("first command after reset");
-@@ -1949,6 +2193,11 @@ module shikoku_idu_tb;
+@@ -1949,6 +2206,9 @@ module shikoku_idu_tb;
      drain("traffic across register resets", 60000);
      check_idle("register reset");
      check_counters("register reset");
 +
-+    // Stall counters keep counting through a register reset
-+    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      stall_engine(e, $sformatf("engine %0d stalled across a register reset", e), 0, 1);
-+    end
++    // Stall counters across register resets
++    stall_exact("stall counters across register resets", 1);
      fill_enable = 0;
      core_cycles(4);
      $display("fill beats: %0d sent, %0d received, %0d dropped", u_fill.beats_sent, u_fill.beats_received, u_fill.beats_dropped);
-@@ -1959,8 +2208,9 @@ module shikoku_idu_tb;
+@@ -1959,8 +2219,9 @@ module shikoku_idu_tb;
  
    // Every register, unmapped addresses and the sequence-table window
    task automatic run_regport();
@@ -461,7 +450,7 @@
  
      set_engines(3, 3, 0, 0);
      new_epoch("regport");
-@@ -1972,6 +2222,10 @@ module shikoku_idu_tb;
+@@ -1972,6 +2233,10 @@ module shikoku_idu_tb;
      u_reg.expect_read(RENAME_COUNT, 32'h0);
      u_reg.expect_read(RETIRE_COUNT, 32'h0);
      u_reg.expect_read(HOLD_COUNT,   32'h0);
@@ -472,7 +461,7 @@
      u_reg.expect_read(SEQ_ROW,      32'h0);
      u_reg.expect_read(SEQ_DATA_LO,  32'h0);
      u_reg.expect_read(SEQ_DATA_HI,  32'h0);
-@@ -1995,10 +2249,16 @@ module shikoku_idu_tb;
+@@ -1995,10 +2260,16 @@ module shikoku_idu_tb;
      u_reg.write(RETIRE_COUNT, 32'h55);
      u_reg.write(HOLD_COUNT, 32'h55);
      u_reg.write(STATUS, 32'h0);
@@ -489,7 +478,7 @@
  
      // Unmapped addresses read 0 and ignore writes
      u_reg.write(32'h0000_0100, 32'h0);
-@@ -2044,6 +2304,9 @@ module shikoku_idu_tb;
+@@ -2044,6 +2315,9 @@ module shikoku_idu_tb;
      check_idle("regport");
      check_counters("light traffic");
      u_reg.expect_read(HOLD_COUNT, 32'h0);
@@ -499,10 +488,12 @@
  
      // Busy while a pair waits in the instruction buffer
      idle_while_buffered(36);
-@@ -2053,6 +2316,17 @@ module shikoku_idu_tb;
+@@ -2052,6 +2326,18 @@ module shikoku_idu_tb;
+     for (int e = 0; e < NUM_ENGINES; e++) begin
        stall_engine(e, $sformatf("stalled engine %0d", e), e == ENGINE_MAT);
      end
- 
++    stall_exact("stall counters of all engines");
++
 +    // Stall counters ignore writes of any value, at every byte address
 +    read_stalls(stalls);
 +    for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -513,11 +504,10 @@
 +      u_reg.expect_read(stall_address(e), stalls[e]);
 +      u_reg.expect_read(stall_address(e) + 32'(3 - e % 4), stalls[e]);
 +    end
-+
+ 
      // Run bit stops the command port
      u_reg.write(CTRL, 32'h0);
-     core_cycles(2);
-@@ -2219,6 +2493,15 @@ module shikoku_idu_tb;
+@@ -2219,6 +2505,15 @@ module shikoku_idu_tb;
        default:      bench_fail($sformatf("unknown test %s", test));
      endcase
  
