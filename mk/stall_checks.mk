@@ -5,7 +5,9 @@
 # Included by the Makefile after its variables
 
 STALL_PATCHES        ?= eco/stall_counters/rtl.patch eco/stall_counters/tb.patch
-STALL_SRC            ?= build/shikoku_idu_stall/src
+# Its own copy, since the ECO level reads build/shikoku_idu_stall/src while
+# these checks run beside its sign-off
+STALL_CHECK_SRC      := build/tb_work/stall_src
 STALL_LATENCY_LIMIT  ?= 10
 STALL_RANGE_DIR      ?= build/tb_work/stall_queue_range
 STALL_RANGE_SELFTEST ?= build/tb_work/stall_queue_range_selftest
@@ -20,12 +22,12 @@ STALL_RANGE_SELFTEST ?= build/tb_work/stall_queue_range_selftest
 # and applies the patches in order, and a patch that is missing or does not
 # apply stops the check.
 define stall_copy
-	rm -rf $(STALL_SRC)
-	mkdir -p $(STALL_SRC)
-	cp -r rtl tb model $(STALL_SRC)/
+	rm -rf $(STALL_CHECK_SRC)
+	mkdir -p $(STALL_CHECK_SRC)
+	cp -r rtl tb model $(STALL_CHECK_SRC)/
 	@for patch in $(STALL_PATCHES); do \
 	  if [ ! -f $$patch ]; then echo "missing $$patch"; exit 1; fi; \
-	  patch -d $(STALL_SRC) -p1 --batch --forward --silent < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  patch -d $(STALL_CHECK_SRC) -p1 --batch --forward --silent < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	  echo "applied $$patch"; \
 	done
 endef
@@ -37,7 +39,7 @@ endef
 # Stream cycles and acceptance-to-issue latency at every accepted queue size
 stall-check-queue-range:
 	$(stall_copy)
-	$(QUEUE_RANGE_RUN) --root $(STALL_SRC) --sizes "$(QUEUE_RANGE_SIZES)" --limit $(QUEUE_RANGE_LIMIT) \
+	$(QUEUE_RANGE_RUN) --root $(STALL_CHECK_SRC) --sizes "$(QUEUE_RANGE_SIZES)" --limit $(QUEUE_RANGE_LIMIT) \
 	  --latency $(STALL_LATENCY_LIMIT) --work $(STALL_RANGE_DIR)
 
 # ============================================================================
@@ -51,7 +53,7 @@ stall-check-queue-range-selftest:
 	rm -rf $(STALL_RANGE_SELFTEST)
 	@mkdir -p $(STALL_RANGE_SELFTEST)
 	@log=$(STALL_RANGE_SELFTEST)/limits_below_figures.log; \
-	if $(QUEUE_RANGE_RUN) --root $(STALL_SRC) --sizes 12 --limit 500 --latency 7 \
+	if $(QUEUE_RANGE_RUN) --root $(STALL_CHECK_SRC) --sizes 12 --limit 500 --latency 7 \
 	     --work $(STALL_RANGE_SELFTEST)/limits_below_figures > $$log 2>&1; then \
 	  echo "SELFTEST FAIL the check passed with limits of 500 and 7 cycles (see $$log)"; exit 1; \
 	fi; \
@@ -78,5 +80,5 @@ STALL_FAULTS_JOBS ?= 2
 # Each fault patch goes on the patched copy, and one of its runs must fail
 stall-check-faults:
 	$(stall_copy)
-	bash scripts/review_faults.sh --root $(STALL_SRC) --rows $(STALL_FAULTS_ROWS) \
+	bash scripts/review_faults.sh --root $(STALL_CHECK_SRC) --rows $(STALL_FAULTS_ROWS) \
 	  --work $(STALL_FAULTS_DIR) --jobs $(STALL_FAULTS_JOBS)

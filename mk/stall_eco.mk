@@ -208,7 +208,7 @@ signoff-stall-eco: $(STALL_DIR)/6_final.gds
 stall-own-checks: stall-check-floorplan stall-check-floorplan-selftest stall-check-scan \
                   stall-check-scan-selftest stall-check-xprop check-xprop-selftest stall-check-shares \
                   stall-check-fill check-fill-selftest stall-clock-report stall-check-views \
-                  stall-check-views-selftest stall-check-queue-range check-queue-range-selftest
+                  stall-check-views-selftest stall-check-queue-range stall-check-queue-range-selftest
 
 stall-check-floorplan:
 	FLOORPLAN_DB=$(STALL_DB) SCAN_CHAINS=$(STALL_CHAINS) BUILD_DIR=$(STALL_DIR) \
