@@ -1,0 +1,362 @@
+# ----------------------------------------------------------------------------
+# eco_round.tcl   One ECO round on a routed database
+# ----------------------------------------------------------------------------
+
+proc eco_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 170 "$name is not set"
+  }
+  return $::env($name)
+}
+
+# The thread count is pinned by the caller, never the flow's default
+eco_setting THREADS
+
+source flow/common.tcl
+source flow/post_place.tcl
+
+set input_db   [eco_setting ECO_INPUT]
+set edit_file  [eco_setting ECO_EDITS]
+set output_db  [eco_setting ECO_OUTPUT]
+set report_dir [eco_setting ECO_REPORTS]
+foreach file [list $input_db $edit_file] {
+  if {![file exists $file]} {
+    utl::error FLW 171 "missing $file"
+  }
+}
+file mkdir $report_dir [file dirname $output_db]
+file delete $output_db
+set round_start [clock seconds]
+
+proc step_done {step start} {
+  utl::info FLW 172 [format "%-28s %6d s" $step [expr {[clock seconds] - $start}]]
+}
+
+# ============================================================================
+# Session, as the main route stage sets it up
+# ============================================================================
+
+# Layers, adjustments, padding and barred cells are those of flow/route.tcl,
+# because pin access and guides computed under other settings no longer
+# match the routed wires of the cells around the patch
+read_corner_views
+read_db $input_db
+set ::clock_tree_built 1
+read_constraints
+set_layer_parasitics
+apply_dont_use
+apply_placement_padding
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+  -clock ${min_clock_routing_layer}-${max_routing_layer}
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics from an earlier extraction, for edits that need timing
+if {[info exists env(ECO_SPEF)] && $env(ECO_SPEF) ne ""} {
+  foreach corner $corner_names {
+    read_spef -corner $corner $env(ECO_SPEF)
+  }
+}
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Input checks
+# ============================================================================
+
+# The round starts from the routed database before fill, with guides
+set fill_count  0
+set wired_nets  0
+set guided_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_count
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr wired_nets
+  }
+  if {[llength [$net getGuides]] > 0} {
+    incr guided_nets
+  }
+}
+if {$fill_count > 0} {
+  utl::error FLW 173 "$input_db holds $fill_count fill cells; the round reads the routed database before fill"
+}
+if {$wired_nets == 0 || $guided_nets == 0} {
+  utl::error FLW 174 "$input_db has $wired_nets routed and $guided_nets guided nets; it is not a routed database"
+}
+utl::info FLW 175 "$wired_nets routed nets, $guided_nets with guides"
+
+# Place, orientation and status of every start cell
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] \
+    [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+set step_start [clock seconds]
+global_route -start_incremental
+
+set ::eco_dirty_nets {}
+set ::eco_new_insts  {}
+source $edit_file
+
+set new_insts [dict create]
+foreach name $::eco_new_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 176 "the edits name a new instance $name that does not exist"
+  }
+  dict set new_insts $name $inst
+}
+step_done "edits" $step_start
+
+# ============================================================================
+# Legalization with every start cell locked
+# ============================================================================
+
+set step_start [clock seconds]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && ![dict exists $new_insts $name]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+  }
+}
+check_placement -verbose
+
+set moved   {}
+set removed {}
+dict for {name record} $start_cells {
+  if {[dict exists $new_insts $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  lassign $record location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend moved $name
+  }
+}
+set report [open $report_dir/eco_cells.txt w]
+puts $report [format "%-24s %8d" "start_cells"   [dict size $start_cells]]
+puts $report [format "%-24s %8d" "new_or_resized" [dict size $new_insts]]
+puts $report [format "%-24s %8d" "removed"       [llength $removed]]
+puts $report [format "%-24s %8d" "start_cells_moved" [llength $moved]]
+dict for {name inst} $new_insts {
+  lassign [$inst getLocation] x y
+  puts $report [format "new  %-40s %-24s %9.3f %9.3f" $name [[$inst getMaster] getName] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+foreach name $moved {
+  puts $report "moved $name"
+}
+close $report
+if {[llength $moved] > 0} {
+  utl::error FLW 177 "[llength $moved] start cells moved in legalization, for example [lrange $moved 0 4]"
+}
+utl::info FLW 178 "[dict size $new_insts] new or resized cells legalized, no start cell moved"
+step_done "legalization" $step_start
+
+# ============================================================================
+# Wires of the dirty nets
+# ============================================================================
+
+# Every signal net on a new or resized cell is dirty as well as the nets
+# that the edits name
+set dirty_nets [dict create]
+foreach name $::eco_dirty_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 179 "the edits name a dirty net $name that does not exist"
+  }
+  dict set dirty_nets $name $net
+}
+dict for {name inst} $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty_nets [$net getName] $net
+    }
+  }
+}
+
+# The incremental global route gives new guides to the dirty nets, and the
+# detailed router routes only nets without wires, so a dirty net that kept
+# its old wire would keep a route that misses its new pins
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+set destroyed [destroy_wires [dict values $dirty_nets]]
+utl::info FLW 180 "[dict size $dirty_nets] dirty nets, $destroyed wires destroyed"
+
+# ============================================================================
+# Incremental global route
+# ============================================================================
+
+set step_start [clock seconds]
+tee -variable grt_log [list global_route -end_incremental \
+  -congestion_report_file $report_dir/eco_congestion.rpt -verbose]
+set rerouted_global -1
+set overflow -1
+foreach line [split $grt_log \n] {
+  regexp {GRT-0009\]\s+rerouting (\d+) nets} $line -> rerouted_global
+  regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+}
+if {$overflow < 0} {
+  utl::error FLW 181 "the incremental global route printed no congestion total"
+}
+if {$overflow > 0} {
+  utl::error FLW 182 "the incremental global route left $overflow overflow (see $report_dir/eco_congestion.rpt)"
+}
+utl::info FLW 183 "incremental global route: $rerouted_global nets rerouted, no overflow"
+step_done "incremental global route" $step_start
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+proc nets_without_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc route_attempt {attempt} {
+  set log $::report_dir/eco_route_$attempt.log
+  set status [catch {
+    tee -file $log [list detailed_route \
+      -output_drc      $::report_dir/eco_route_drc.rpt \
+      -droute_end_iter $::droute_end_iteration \
+      -verbose         1]
+  } message]
+  return [list $status $message $log]
+}
+
+# Nets named in a log line as pins or nets, for the access failure below
+proc nets_in_log {log pattern} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set file [open $log]
+  foreach line [split [read $file] \n] {
+    if {![regexp $pattern $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {\S+} $line] {
+      set word [string trim $word {.,;:()}]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+set step_start [clock seconds]
+set routed_names [nets_without_wires]
+set report [open $report_dir/eco_nets_routed.txt w]
+puts $report [join $routed_names \n]
+close $report
+utl::info FLW 184 "[llength $routed_names] nets without wires go to the detailed router"
+
+# A pin that the router finds without access (DRT-1231) stops the route,
+# also on nets that were not touched, since a new neighbour changes the
+# access pattern of the cells beside it. Their wires are destroyed and the
+# route runs once more.
+lassign [route_attempt 1] status message log
+if {$status != 0} {
+  set access_nets [nets_in_log $log {DRT-1231}]
+  if {[dict size $access_nets] == 0} {
+    utl::error FLW 185 "detailed route failed: $message (see $log)"
+  }
+  set destroyed [destroy_wires [dict values $access_nets]]
+  utl::warn FLW 186 "pins without access on [dict size $access_nets] nets; $destroyed wires destroyed, route again"
+  set report [open $report_dir/eco_nets_routed.txt a]
+  puts $report [join [dict keys $access_nets] \n]
+  close $report
+  lassign [route_attempt 2] status message log
+  if {$status != 0} {
+    utl::error FLW 187 "detailed route failed again: $message (see $log)"
+  }
+}
+step_done "detailed route" $step_start
+
+# ============================================================================
+# Violations and checkpoint
+# ============================================================================
+
+# Violations after each router iteration, from the router's own log
+set file [open $log]
+set iteration ""
+set iterations {}
+set violations -1
+foreach line [split [read $file] \n] {
+  if {[regexp {Start (\d+)\S* (optimization )?iteration} $line -> iteration]} {
+    continue
+  }
+  if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
+    lappend iterations $iteration $count
+    set violations $count
+  }
+}
+close $file
+set report [open $report_dir/eco_route_iterations.txt w]
+puts $report [format "%-10s %12s" iteration violations]
+foreach {iteration count} $iterations {
+  puts $report [format "%-10s %12d" $iteration $count]
+}
+close $report
+if {$violations < 0} {
+  utl::error FLW 188 "no violation count in $log"
+}
+
+# The database is written before any extraction, which drops the router's
+# patches; a round with violations keeps its result beside the output only
+if {$violations > 0} {
+  write_db [file rootname $output_db]_failed.odb
+  utl::error FLW 189 "detailed route left $violations violations (see $report_dir/eco_route_drc.rpt)"
+}
+write_db $output_db
+utl::info FLW 190 "ECO round clean: [llength $routed_names] nets routed, written to $output_db"
+step_done "round" $round_start
