@@ -138,7 +138,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
   }
 }
-check_placement -verbose
 
 set moved   {}
 set removed {}
@@ -171,8 +170,9 @@ foreach name $moved {
 }
 close $report
 if {[llength $moved] > 0} {
-  utl::error FLW 177 "[llength $moved] start cells moved in legalization, for example [lrange $moved 0 4]"
+  utl::error FLW 177 "[llength $moved] start cells are not where they started, for example [lrange $moved 0 4]"
 }
+check_placement -verbose
 utl::info FLW 178 "[dict size $new_insts] new or resized cells legalized, no start cell moved"
 step_done "legalization" $step_start
 
@@ -239,7 +239,7 @@ utl::info FLW 183 "incremental global route: $rerouted_global nets rerouted, no 
 step_done "incremental global route" $step_start
 
 # ============================================================================
-# Detailed route
+# Detailed route in a window
 # ============================================================================
 
 proc nets_without_wires {} {
@@ -255,70 +255,46 @@ proc nets_without_wires {} {
   return $names
 }
 
-proc route_attempt {attempt} {
-  set log $::report_dir/eco_route_$attempt.log
-  set status [catch {
-    tee -file $log [list detailed_route \
-      -output_drc      $::report_dir/eco_route_drc.rpt \
-      -droute_end_iter $::droute_end_iteration \
-      -verbose         1]
-  } message]
-  return [list $status $message $log]
-}
-
-# Nets named in a log line as pins or nets, for the access failure below
-proc nets_in_log {log pattern} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  set file [open $log]
-  foreach line [split [read $file] \n] {
-    if {![regexp $pattern $line]} {
-      continue
-    }
-    foreach word [regexp -all -inline {\S+} $line] {
-      set word [string trim $word {.,;:()}]
-      set net [$block findNet $word]
-      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
-set step_start [clock seconds]
 set routed_names [nets_without_wires]
 set report [open $report_dir/eco_nets_routed.txt w]
 puts $report [join $routed_names \n]
 close $report
 utl::info FLW 184 "[llength $routed_names] nets without wires go to the detailed router"
 
-# A pin that the router finds without access (DRT-1231) stops the route,
-# also on nets that were not touched, since a new neighbour changes the
-# access pattern of the cells beside it. Their wires are destroyed and the
-# route runs once more.
-lassign [route_attempt 1] status message log
+# A detailed route of the whole routed block skips every net with wires
+# and still builds its first iteration over the whole die: the trial's six
+# nets took 26.5 GB at 20% of that iteration. The nets are routed instead
+# in a scratch session from the DEF, where every other net is special and
+# keeps only its shapes near the patch, and their wires are copied back.
+# Held wiring around the guides of the nets to route, in um
+set window_margin_um [stage_file ECO_WINDOW_MARGIN 10.0]
+
+set step_start [clock seconds]
+set work_base [file rootname $output_db]_patched
+write_db     $work_base.odb
+write_def    $work_base.def
+write_guides $work_base.guide
+set window_log $report_dir/eco_route_window.log
+file delete $window_log
+set status [catch {
+  exec env \
+    WINDOW_LEFS=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
+    WINDOW_DEF=$work_base.def \
+    WINDOW_GUIDES=$work_base.guide \
+    WINDOW_NETS=$report_dir/eco_nets_routed.txt \
+    WINDOW_TARGET=$work_base.odb \
+    WINDOW_OUTPUT=[file rootname $output_db]_routed.odb \
+    WINDOW_REPORTS=$report_dir \
+    WINDOW_MARGIN_UM=$window_margin_um \
+    WINDOW_SIGNAL_LAYERS=${min_routing_layer}-${max_routing_layer} \
+    WINDOW_CLOCK_LAYERS=${min_clock_routing_layer}-${max_routing_layer} \
+    DROUTE_END_ITER=$droute_end_iteration \
+    THREADS=$thread_count \
+    openroad -python -no_init -no_splash -exit -threads $thread_count eco/route_window.py \
+    >@ stdout 2>@ stderr
+} message]
 if {$status != 0} {
-  set access_nets [nets_in_log $log {DRT-1231}]
-  if {[dict size $access_nets] == 0} {
-    utl::error FLW 185 "detailed route failed: $message (see $log)"
-  }
-  set destroyed [destroy_wires [dict values $access_nets]]
-  utl::warn FLW 186 "pins without access on [dict size $access_nets] nets; $destroyed wires destroyed, route again"
-  set report [open $report_dir/eco_nets_routed.txt a]
-  puts $report [join [dict keys $access_nets] \n]
-  close $report
-  lassign [route_attempt 2] status message log
-  if {$status != 0} {
-    utl::error FLW 187 "detailed route failed again: $message (see $log)"
-  }
+  utl::error FLW 185 "window route failed: $message"
 }
 step_done "detailed route" $step_start
 
@@ -327,7 +303,7 @@ step_done "detailed route" $step_start
 # ============================================================================
 
 # Violations after each router iteration, from the router's own log
-set file [open $log]
+set file [open $window_log]
 set iteration ""
 set iterations {}
 set violations -1
@@ -348,15 +324,15 @@ foreach {iteration count} $iterations {
 }
 close $report
 if {$violations < 0} {
-  utl::error FLW 188 "no violation count in $log"
+  utl::error FLW 188 "no violation count in $window_log"
 }
 
-# The database is written before any extraction, which drops the router's
-# patches; a round with violations keeps its result beside the output only
+# No extraction runs in the round, since it drops the router's patches. A
+# round with violations keeps its result beside the output only.
 if {$violations > 0} {
-  write_db [file rootname $output_db]_failed.odb
+  file rename -force [file rootname $output_db]_routed.odb [file rootname $output_db]_failed.odb
   utl::error FLW 189 "detailed route left $violations violations (see $report_dir/eco_route_drc.rpt)"
 }
-write_db $output_db
+file rename -force [file rootname $output_db]_routed.odb $output_db
 utl::info FLW 190 "ECO round clean: [llength $routed_names] nets routed, written to $output_db"
 step_done "round" $round_start

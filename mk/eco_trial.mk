@@ -38,3 +38,42 @@ eco-trial-timing: $(ECO_TRIAL_OUTPUT)
 	$(ECO_TRIAL_ENV) ECO_TIMING_DB=$(ECO_TRIAL_OUTPUT) ECO_TIMING_NAME=eco_trial_after \
 	  $(ECO_TRIAL_RUN) -log $(ECO_TRIAL_DIR)/logs/eco_trial_after.log eco/eco_timing.tcl
 	@paste $(ECO_TRIAL_DIR)/reports/eco_trial_before_timing.txt $(ECO_TRIAL_DIR)/reports/eco_trial_after_timing.txt
+
+# ============================================================================
+# Self-test: each bad input stops the round on its own message
+# ============================================================================
+
+ECO_SELFTEST_DIR  := $(ECO_TRIAL_DIR)/selftest
+
+# Runs the round on CASE INPUT EDITS and expects the message MESSAGE in its log
+define eco_round_case
+  log=$(ECO_SELFTEST_DIR)/$(1).log; \
+  if $(ECO_TRIAL_ENV) ECO_INPUT=$(3) ECO_EDITS=$(4) ECO_OUTPUT=$(ECO_SELFTEST_DIR)/$(1).odb \
+     ECO_REPORTS=$(ECO_SELFTEST_DIR)/$(1) DROUTE_END_ITER=1 \
+     $(ECO_TRIAL_RUN) -log $$log eco/eco_round.tcl > /dev/null 2>&1; then \
+    echo "SELFTEST FAIL $(1): the round passed"; status=1; \
+  elif ! grep -q "$(2)" $$log; then \
+    echo "SELFTEST FAIL $(1): no $(2) in $$log"; status=1; \
+  else \
+    echo "SELFTEST PASS $(1): the round stopped on $(2)"; \
+  fi
+endef
+
+.PHONY: eco-round-selftest eco-round-extraction-case
+
+# A filled database, and a start cell moved one site by the edits
+eco-round-selftest: $(ECO_TRIAL_INPUT)
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@status=0; \
+	$(call eco_round_case,filled_input,FLW-0173,$(BUILD_DIR)/6_final.odb,$(ECO_TRIAL_EDITS)); \
+	$(call eco_round_case,moved_cell,FLW-0177,$(ECO_TRIAL_INPUT),tests/cases/eco_round/move_start_cell.tcl); \
+	exit $$status
+
+# The trial patch with an extraction in the round's session, routed for one
+# iteration. It takes as long as the trial round and is kept out of the
+# self-test.
+eco-round-extraction-case: $(ECO_TRIAL_INPUT)
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@status=0; \
+	$(call eco_round_case,extraction_in_session,FLW-0189,$(ECO_TRIAL_INPUT),tests/cases/eco_round/extract_at_edit_point.tcl); \
+	exit $$status

@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# route_window.py   Detailed route of an ECO's nets around held wiring
+# ----------------------------------------------------------------------------
+
+# Run as: openroad -python -no_init -no_splash -exit eco/route_window.py
+# with the WINDOW_* settings that eco/eco_round.tcl passes.
+
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+
+def setting(name):
+    value = os.environ.get(name, "")
+    if not value:
+        sys.exit(f"route_window: {name} is not set")
+    return value
+
+
+def step_done(step, start):
+    print(f"[INFO FLW-0197] {step:<28} {time.time() - start:6.0f} s", flush=True)
+
+
+# ============================================================================
+# Scratch session from the patched DEF
+# ============================================================================
+
+start = time.time()
+tech = Tech()
+for lef in setting("WINDOW_LEFS").split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(setting("WINDOW_DEF"))
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+with open(setting("WINDOW_NETS")) as handle:
+    route_names = {line.strip() for line in handle if line.strip()}
+route_nets = [block.findNet(name) for name in sorted(route_names)]
+if not route_nets or None in route_nets:
+    sys.exit("route_window: the net list is empty or names a net that is not in the DEF")
+for net in route_nets:
+    if net.getWire() is not None:
+        sys.exit(f"route_window: {net.getName()} still carries a wire")
+
+design.evalTclString(f"read_guides {setting('WINDOW_GUIDES')}")
+
+# Window: the guides of the nets to route, widened by the margin
+margin = int(float(setting("WINDOW_MARGIN_UM")) * dbu)
+windows = []
+for net in route_nets:
+    boxes = [guide.getBox() for guide in net.getGuides()]
+    if not boxes:
+        sys.exit(f"route_window: {net.getName()} has no guides")
+    windows.append((min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                    max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
+
+
+def in_window(x0, y0, x1, y1):
+    return any(x0 <= wx1 and wx0 <= x1 and y0 <= wy1 and wy0 <= y1 for wx0, wy0, wx1, wy1 in windows)
+
+
+step_done("scratch session", start)
+
+# ============================================================================
+# Held nets
+# ============================================================================
+
+# Every other net becomes special, so that the router neither routes nor
+# rips it up. Its shapes inside the window stay as special wires, which the
+# router treats as fixed; the rest is dropped, since this session only
+# routes and its result is copied into the patched database.
+start = time.time()
+held_nets = 0
+held_shapes = 0
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for net in block.getNets():
+    if net.getName() in route_names or net.isSpecial():
+        continue
+    wire = net.getWire()
+    boxes = []
+    if wire is not None:
+        shapes = odb.dbWirePathItr()
+        shapes.begin(wire)
+        while shapes.getNextPath(path):
+            while shapes.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    x, y = shape.getViaXY()
+                    via = shape.getTechVia()
+                    if via is None:
+                        via = shape.getVia()
+                    for box in via.getBoxes():
+                        if in_window(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()):
+                            boxes.append(("via", via, x, y))
+                            break
+                elif in_window(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                    boxes.append(("rect", shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax()))
+        odb.dbWire_destroy(wire)
+    for guide in list(net.getGuides()):
+        odb.dbGuide_destroy(guide)
+    net.setSpecial()
+    held_nets += 1
+    if boxes:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for item in boxes:
+            if item[0] == "via":
+                _, via, x, y = item
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                _, layer, x0, y0, x1, y1 = item
+                odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "NONE")
+        held_shapes += len(boxes)
+print(f"[INFO FLW-0198] {held_nets} nets held, {held_shapes} of their shapes inside the window", flush=True)
+step_done("held nets", start)
+
+# ============================================================================
+# Detailed route, as the main route stage runs it
+# ============================================================================
+
+start = time.time()
+report_dir = setting("WINDOW_REPORTS")
+log = os.path.join(report_dir, "eco_route_window.log")
+design.evalTclString(f"set_thread_count {setting('THREADS')}")
+design.evalTclString(f"set_routing_layers -signal {setting('WINDOW_SIGNAL_LAYERS')} "
+                     f"-clock {setting('WINDOW_CLOCK_LAYERS')}")
+design.evalTclString(f"tee -file {log} {{detailed_route -output_drc {report_dir}/eco_route_drc.rpt "
+                     f"-droute_end_iter {setting('DROUTE_END_ITER')} -verbose 1}}")
+step_done("detailed route", start)
+
+for net in route_nets:
+    if net.getWire() is None:
+        sys.exit(f"route_window: {net.getName()} has no wire after the detailed route")
+
+# ============================================================================
+# Routed nets copied into the patched database
+# ============================================================================
+
+start = time.time()
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, setting("WINDOW_TARGET"))
+target = target_db.getChip().getBlock()
+target_tech = target_db.getTech()
+
+
+# A patch is stored as four operands from its opcode on, relative to the
+# last point; the decoder's own accessor takes output arguments, which the
+# Python binding cannot pass
+def patch_deltas(wire, index):
+    if [wire.getOpcode(index + offset) for offset in range(1, 4)] != [11, 11, 11]:
+        sys.exit(f"route_window: unexpected patch encoding at {index} in {wire.getNet().getName()}")
+    return [wire.getData(index + offset) for offset in range(4)]
+
+
+def copy_wire(source_net, target_net):
+    source_wire = source_net.getWire()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source_wire)
+    wire = odb.dbWire_create(target_net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.PATH:
+            layer = target_tech.findLayer(decoder.getLayer().getName())
+            encoder.newPath(layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.SHORT:
+            layer = target_tech.findLayer(decoder.getLayer().getName())
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            layer = target_tech.findLayer(decoder.getLayer().getName())
+            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()[:2]
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = target_tech.findVia(decoder.getTechVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = target.findVia(decoder.getVia().getName())
+            if via is None:
+                sys.exit(f"route_window: block via {decoder.getVia().getName()} is not in the target")
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif opcode == odb.dbWireDecoder.RECT:
+            encoder.addRect(*patch_deltas(source_wire, decoder.getJunctionId()))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            instance = target.findInst(iterm.getInst().getName())
+            encoder.addITerm(instance.findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
+        else:
+            sys.exit(f"route_window: {source_net.getName()} has wiring that the copy does not handle ({opcode})")
+        opcode = decoder.next()
+    encoder.end()
+
+
+for net in route_nets:
+    target_net = target.findNet(net.getName())
+    if target_net is None or target_net.getWire() is not None:
+        sys.exit(f"route_window: {net.getName()} is missing from the target or already has a wire")
+    copy_wire(net, target_net)
+    source, copy = net.getWire(), target_net.getWire()
+    if (source.length(), source.count()) != (copy.length(), copy.count()):
+        sys.exit(f"route_window: the copy of {net.getName()} differs from its route")
+odb.write_db(target_db, setting("WINDOW_OUTPUT"))
+print(f"[INFO FLW-0199] {len(route_nets)} routed nets copied into {setting('WINDOW_OUTPUT')}", flush=True)
+step_done("copy", start)
