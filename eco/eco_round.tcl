@@ -264,8 +264,8 @@ utl::info FLW 184 "[llength $routed_names] nets without wires go to the detailed
 # A detailed route of the whole routed block skips every net with wires
 # and still builds its first iteration over the whole die: the trial's six
 # nets took 26.5 GB at 20% of that iteration. The nets are routed instead
-# in a scratch session from the DEF, where every other net is special and
-# keeps only its shapes near the patch, and their wires are copied back.
+# in a scratch session from the DEF, where only the nets with wiring near
+# the patch keep their wires, and the changed wires are copied back.
 # Held wiring around the guides of the nets to route, in um
 set window_margin_um [stage_file ECO_WINDOW_MARGIN 10.0]
 

@@ -71,54 +71,80 @@ step_done("scratch session", start)
 # Held nets
 # ============================================================================
 
-# Every other net becomes special, so that the router neither routes nor
-# rips it up. Its shapes inside the window stay as special wires, which the
-# router treats as fixed; the rest is dropped, since this session only
-# routes and its result is copied into the patched database.
+# A net whose wiring lies wholly inside the window keeps its wire as a
+# regular net, so that the router checks every rule against it and may move
+# it. A net that crosses the window's edge keeps only its shapes inside as
+# special wires, which the router treats as fixed. Every other net becomes
+# special without wires. The trial showed why: with all nets near the patch
+# held as special wires, one corner spacing marker to a short neighbour was
+# left to sign-off (the router does not check that rule against special
+# wires), and with all of them regular (12,585 nets, many of them long) each
+# iteration swept half the die at 17 GB.
 start = time.time()
-held_nets = 0
-held_shapes = 0
-path = odb.dbWirePath()
-path_shape = odb.dbWirePathShape()
+
+
+def window_shapes(wire):
+    inside = []
+    outside = False
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    shapes = odb.dbWirePathItr()
+    shapes.begin(wire)
+    while shapes.getNextPath(path):
+        while shapes.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia()
+                if via is None:
+                    via = shape.getVia()
+                box = via.getBBox()
+                bounds = (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+                item = ("via", via, x, y)
+            else:
+                bounds = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                item = ("rect", shape.getTechLayer(), *bounds)
+            if in_window(*bounds):
+                inside.append(item)
+            if not within_window(*bounds):
+                outside = True
+    return inside, outside
+
+
+def within_window(x0, y0, x1, y1):
+    return any(wx0 <= x0 and x1 <= wx1 and wy0 <= y0 and y1 <= wy1 for wx0, wy0, wx1, wy1 in windows)
+
+
+kept_nets = {}
+special_nets = 0
+special_shapes = 0
+dropped_nets = 0
 for net in block.getNets():
     if net.getName() in route_names or net.isSpecial():
         continue
     wire = net.getWire()
-    boxes = []
+    inside, outside = window_shapes(wire) if wire is not None else ([], True)
+    if inside and not outside:
+        kept_nets[net.getName()] = (wire.length(), wire.count())
+        continue
     if wire is not None:
-        shapes = odb.dbWirePathItr()
-        shapes.begin(wire)
-        while shapes.getNextPath(path):
-            while shapes.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    via = shape.getTechVia()
-                    if via is None:
-                        via = shape.getVia()
-                    for box in via.getBoxes():
-                        if in_window(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()):
-                            boxes.append(("via", via, x, y))
-                            break
-                elif in_window(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
-                    boxes.append(("rect", shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax()))
         odb.dbWire_destroy(wire)
     for guide in list(net.getGuides()):
         odb.dbGuide_destroy(guide)
     net.setSpecial()
-    held_nets += 1
-    if boxes:
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for item in boxes:
-            if item[0] == "via":
-                _, via, x, y = item
-                odb.dbSBox_create(swire, via, x, y, "NONE")
-            else:
-                _, layer, x0, y0, x1, y1 = item
-                odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "NONE")
-        held_shapes += len(boxes)
-print(f"[INFO FLW-0198] {held_nets} nets held, {held_shapes} of their shapes inside the window", flush=True)
+    if not inside:
+        dropped_nets += 1
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for item in inside:
+        if item[0] == "via":
+            odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
+        else:
+            odb.dbSBox_create(swire, *item[1:], "NONE")
+    special_nets += 1
+    special_shapes += len(inside)
+print(f"[INFO FLW-0198] near the patch {len(kept_nets)} nets keep their wires and {special_nets} "
+      f"are held by {special_shapes} special shapes; {dropped_nets} nets are left out", flush=True)
 step_done("held nets", start)
 
 # ============================================================================
@@ -131,8 +157,33 @@ log = os.path.join(report_dir, "eco_route_window.log")
 design.evalTclString(f"set_thread_count {setting('THREADS')}")
 design.evalTclString(f"set_routing_layers -signal {setting('WINDOW_SIGNAL_LAYERS')} "
                      f"-clock {setting('WINDOW_CLOCK_LAYERS')}")
-design.evalTclString(f"tee -file {log} {{detailed_route -output_drc {report_dir}/eco_route_drc.rpt "
-                     f"-droute_end_iter {setting('DROUTE_END_ITER')} -verbose 1}}")
+route_command = (f"detailed_route -output_drc {report_dir}/eco_route_drc.rpt "
+                 f"-droute_end_iter {setting('DROUTE_END_ITER')} -verbose 1")
+
+# A pin that the router finds without access (DRT-1231) stops the route on
+# a held net that it rips up. Such a net loses its wire and is routed
+# afresh in one more run, as its guides allow.
+try:
+    design.evalTclString(f"tee -file {log} {{{route_command}}}")
+except Exception:
+    with open(log) as handle:
+        pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", handle.read())
+    access_nets = {}
+    for pin in pins:
+        instance_name, _, terminal = pin.rpartition("/")
+        instance = block.findInst(instance_name) or block.findInst(instance_name.replace("\\", ""))
+        iterm = instance.findITerm(terminal) if instance is not None else None
+        if iterm is None or iterm.getNet() is None or iterm.getNet().getName() not in kept_nets:
+            sys.exit(f"route_window: the route stopped, and {pin} is not on a held net that can be routed again")
+        access_nets[iterm.getNet().getName()] = iterm.getNet()
+    if not access_nets:
+        sys.exit("route_window: the detailed route stopped")
+    for net in access_nets.values():
+        odb.dbWire_destroy(net.getWire())
+    print(f"[WARNING FLW-0201] pins without access on {len(access_nets)} held nets "
+          f"({' '.join(sorted(access_nets))}); their wires are routed again", flush=True)
+    os.rename(log, log.replace(".log", "_first.log"))
+    design.evalTclString(f"tee -file {log} {{{route_command}}}")
 step_done("detailed route", start)
 
 for net in route_nets:
@@ -208,14 +259,29 @@ def copy_wire(source_net, target_net):
     encoder.end()
 
 
-for net in route_nets:
+# The nets routed, and the held nets that the router changed
+moved_nets = []
+for name, before in kept_nets.items():
+    wire = block.findNet(name).getWire()
+    if wire is None or (wire.length(), wire.count()) != before:
+        moved_nets.append(block.findNet(name))
+with open(os.path.join(report_dir, "eco_nets_moved.txt"), "w") as handle:
+    handle.write("".join(f"{net.getName()}\n" for net in moved_nets))
+print(f"[INFO FLW-0200] the router changed {len(moved_nets)} of the {len(kept_nets)} held nets", flush=True)
+
+for net in route_nets + moved_nets:
     target_net = target.findNet(net.getName())
-    if target_net is None or target_net.getWire() is not None:
-        sys.exit(f"route_window: {net.getName()} is missing from the target or already has a wire")
+    if target_net is None or net.getWire() is None:
+        sys.exit(f"route_window: {net.getName()} is missing from the target or has no wire")
+    if net.getName() in route_names and target_net.getWire() is not None:
+        sys.exit(f"route_window: {net.getName()} already has a wire in the target")
+    if target_net.getWire() is not None:
+        odb.dbWire_destroy(target_net.getWire())
     copy_wire(net, target_net)
     source, copy = net.getWire(), target_net.getWire()
     if (source.length(), source.count()) != (copy.length(), copy.count()):
         sys.exit(f"route_window: the copy of {net.getName()} differs from its route")
 odb.write_db(target_db, setting("WINDOW_OUTPUT"))
-print(f"[INFO FLW-0199] {len(route_nets)} routed nets copied into {setting('WINDOW_OUTPUT')}", flush=True)
+print(f"[INFO FLW-0199] {len(route_nets) + len(moved_nets)} nets copied into {setting('WINDOW_OUTPUT')}",
+      flush=True)
 step_done("copy", start)
