@@ -266,8 +266,10 @@ utl::info FLW 184 "[llength $routed_names] nets without wires go to the detailed
 # nets took 26.5 GB at 20% of that iteration. The nets are routed instead
 # in a scratch session from the DEF, where only the nets with wiring near
 # the patch keep their wires, and the changed wires are copied back.
-# Held wiring around the guides of the nets to route, in um
-set window_margin_um [stage_file ECO_WINDOW_MARGIN 10.0]
+# Held wiring around the guides of the nets to route, and the core of that
+# window whose nets the router may move, in um
+set window_margin_um      [stage_file ECO_WINDOW_MARGIN 10.0]
+set window_core_margin_um [stage_file ECO_WINDOW_CORE_MARGIN 1.0]
 
 set step_start [clock seconds]
 set work_base [file rootname $output_db]_patched
@@ -286,6 +288,7 @@ set status [catch {
     WINDOW_OUTPUT=[file rootname $output_db]_routed.odb \
     WINDOW_REPORTS=$report_dir \
     WINDOW_MARGIN_UM=$window_margin_um \
+    WINDOW_CORE_MARGIN_UM=$window_core_margin_um \
     WINDOW_SIGNAL_LAYERS=${min_routing_layer}-${max_routing_layer} \
     WINDOW_CLOCK_LAYERS=${min_clock_routing_layer}-${max_routing_layer} \
     DROUTE_END_ITER=$droute_end_iteration \

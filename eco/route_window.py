@@ -50,15 +50,22 @@ for net in route_nets:
 
 design.evalTclString(f"read_guides {setting('WINDOW_GUIDES')}")
 
-# Window: the guides of the nets to route, widened by the margin
-margin = int(float(setting("WINDOW_MARGIN_UM")) * dbu)
-windows = []
-for net in route_nets:
-    boxes = [guide.getBox() for guide in net.getGuides()]
-    if not boxes:
-        sys.exit(f"route_window: {net.getName()} has no guides")
-    windows.append((min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
-                    max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
+# Window: the guides of the nets to route, widened by the margin; nets
+# wholly inside the guides widened by the smaller core margin stay regular
+def guide_windows(margin_um):
+    margin = int(margin_um * dbu)
+    windows = []
+    for net in route_nets:
+        boxes = [guide.getBox() for guide in net.getGuides()]
+        if not boxes:
+            sys.exit(f"route_window: {net.getName()} has no guides")
+        windows.append((min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
+    return windows
+
+
+windows = guide_windows(float(setting("WINDOW_MARGIN_UM")))
+core_windows = guide_windows(float(setting("WINDOW_CORE_MARGIN_UM")))
 
 
 def in_window(x0, y0, x1, y1):
@@ -71,15 +78,16 @@ step_done("scratch session", start)
 # Held nets
 # ============================================================================
 
-# A net whose wiring lies wholly inside the window keeps its wire as a
-# regular net, so that the router checks every rule against it and may move
-# it. A net that crosses the window's edge keeps only its shapes inside as
+# A net whose wiring lies wholly inside the core of the window keeps its
+# wire as a regular net, so that the router checks every rule against it and may move
+# it. Any other net with wiring in the window keeps only its shapes inside as
 # special wires, which the router treats as fixed. Every other net becomes
 # special without wires. The trial showed why: with all nets near the patch
 # held as special wires, one corner spacing marker to a short neighbour was
 # left to sign-off (the router does not check that rule against special
 # wires), and with all of them regular (12,585 nets, many of them long) each
-# iteration swept half the die at 17 GB.
+# iteration swept half the die at 17 GB. With the nets wholly inside the
+# 10 um window regular (8,501), pin access alone ran for over six minutes.
 start = time.time()
 
 
@@ -112,7 +120,7 @@ def window_shapes(wire):
 
 
 def within_window(x0, y0, x1, y1):
-    return any(wx0 <= x0 and x1 <= wx1 and wy0 <= y0 and y1 <= wy1 for wx0, wy0, wx1, wy1 in windows)
+    return any(wx0 <= x0 and x1 <= wx1 and wy0 <= y0 and y1 <= wy1 for wx0, wy0, wx1, wy1 in core_windows)
 
 
 kept_nets = {}
@@ -202,12 +210,19 @@ target_tech = target_db.getTech()
 
 
 # A patch is stored as four operands from its opcode on, relative to the
-# last point; the decoder's own accessor takes output arguments, which the
-# Python binding cannot pass
+# last point. The decoder's own accessors for patches and extensions take
+# output arguments, which the Python binding cannot pass.
 def patch_deltas(wire, index):
     if [wire.getOpcode(index + offset) for offset in range(1, 4)] != [11, 11, 11]:
         sys.exit(f"route_window: unexpected patch encoding at {index} in {wire.getNet().getName()}")
     return [wire.getData(index + offset) for offset in range(4)]
+
+
+# The extension of a point follows it as one operand
+def point_extension(wire, index):
+    if wire.getOpcode(index + 1) != 11:
+        sys.exit(f"route_window: unexpected point extension at {index} in {wire.getNet().getName()}")
+    return wire.getData(index + 1)
 
 
 def copy_wire(source_net, target_net):
@@ -235,7 +250,8 @@ def copy_wire(source_net, target_net):
             x, y = decoder.getPoint()[:2]
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
         elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, extension = decoder.getPoint()
+            x, y = decoder.getPoint()[:2]
+            extension = point_extension(source_wire, decoder.getJunctionId())
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             via = target_tech.findVia(decoder.getTechVia().getName())
