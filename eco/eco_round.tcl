@@ -311,7 +311,7 @@ set iteration ""
 set iterations {}
 set violations -1
 foreach line [split [read $file] \n] {
-  if {[regexp {Start (\d+)\S* (optimization )?iteration} $line -> iteration]} {
+  if {[regexp {Start (\d+)\S* .*iteration} $line -> iteration]} {
     continue
   }
   if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {

@@ -88,7 +88,7 @@ def main():
         layer.fill_color = fill
         layer.dither_pattern = dither
     view.zoom_fit()
-    view.save_image(picture, 1440, 1200)
+    view.save_image(picture, 960, 800)
 
 
 if __name__ == "__main__":
