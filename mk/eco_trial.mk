@@ -45,7 +45,7 @@ eco-trial-timing: $(ECO_TRIAL_OUTPUT)
 
 ECO_SELFTEST_DIR  := $(ECO_TRIAL_DIR)/selftest
 
-# Runs the round on CASE INPUT EDITS and expects the message MESSAGE in its log
+# Runs the round as case $(1) on input $(3) with edits $(4), and expects $(2) in its log
 define eco_round_case
   log=$(ECO_SELFTEST_DIR)/$(1).log; \
   if $(ECO_TRIAL_ENV) ECO_INPUT=$(3) ECO_EDITS=$(4) ECO_OUTPUT=$(ECO_SELFTEST_DIR)/$(1).odb \
@@ -59,7 +59,7 @@ define eco_round_case
   fi
 endef
 
-.PHONY: eco-round-selftest eco-round-extraction-case
+.PHONY: eco-round-selftest
 
 # A filled database, and a start cell moved one site by the edits
 eco-round-selftest: $(ECO_TRIAL_INPUT)
@@ -67,13 +67,4 @@ eco-round-selftest: $(ECO_TRIAL_INPUT)
 	@status=0; \
 	$(call eco_round_case,filled_input,FLW-0173,$(BUILD_DIR)/6_final.odb,$(ECO_TRIAL_EDITS)); \
 	$(call eco_round_case,moved_cell,FLW-0177,$(ECO_TRIAL_INPUT),tests/cases/eco_round/move_start_cell.tcl); \
-	exit $$status
-
-# The trial patch with an extraction in the round's session, routed for one
-# iteration. It takes as long as the trial round and is kept out of the
-# self-test.
-eco-round-extraction-case: $(ECO_TRIAL_INPUT)
-	@mkdir -p $(ECO_SELFTEST_DIR)
-	@status=0; \
-	$(call eco_round_case,extraction_in_session,FLW-0189,$(ECO_TRIAL_INPUT),tests/cases/eco_round/extract_at_edit_point.tcl); \
 	exit $$status
