@@ -266,6 +266,7 @@ utl::info FLW 184 "[llength $routed_names] nets without wires go to the detailed
 # nets took 26.5 GB at 20% of that iteration. The nets are routed instead
 # in a scratch session from the DEF, where only the nets with wiring near
 # the patch keep their wires, and the changed wires are copied back.
+
 # Held wiring around the guides of the nets to route, and the core of that
 # window whose nets the router may move, in um
 set window_margin_um      [stage_file ECO_WINDOW_MARGIN 10.0]
