@@ -41,6 +41,7 @@ r13   c0067be     final, clean route     +28.1 [5]   0          +7.8 (FF)  --   
 r14   ce941a2     global route           +26.2       0          +13.8 (FF) 0         --     85,400     10,678
 r14   ce941a2     final, clean route     +16.1 [6]   0          +4.5 (FF)  --        0      85,400     10,678
 r15   7e4595c     final, clean route     +16.1 [7]   0          +4.5 (FF)  --        0      85,400     10,678
+r16   fb6adf3     ECO trial round        +16.1 [8]   0          +7.1 (FF)  0         3 [8]  85,403     10,678
 ====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.
@@ -71,6 +72,11 @@ still in that commit and had nothing left under it.
 
 [7] From the sign-off command (``make signoff`` on r15): SIGNOFF PASS, 28
 checks passed, clock slew 44.7 ps at TT.
+
+[8] Trial ECO round on r15's database before fill (``make eco-trial``):
+three buffers and one moved load, slacks from the flow's own extraction of
+the result. The router reported no violation; the DRC column gives the
+corner-spacing markers of ``signoff run --only routing`` on the result.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run. It
 is written by ``make signoff SIGNOFF_ARGS=--record`` and is not edited by
