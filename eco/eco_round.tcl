@@ -1,0 +1,342 @@
+# ----------------------------------------------------------------------------
+# eco_round.tcl   One ECO round on a routed database
+# ----------------------------------------------------------------------------
+
+proc eco_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 170 "$name is not set"
+  }
+  return $::env($name)
+}
+
+# The thread count is pinned by the caller, never the flow's default
+eco_setting THREADS
+
+source flow/common.tcl
+source flow/post_place.tcl
+
+set input_db   [eco_setting ECO_INPUT]
+set edit_file  [eco_setting ECO_EDITS]
+set output_db  [eco_setting ECO_OUTPUT]
+set report_dir [eco_setting ECO_REPORTS]
+foreach file [list $input_db $edit_file] {
+  if {![file exists $file]} {
+    utl::error FLW 171 "missing $file"
+  }
+}
+file mkdir $report_dir [file dirname $output_db]
+file delete $output_db
+set round_start [clock seconds]
+
+proc step_done {step start} {
+  utl::info FLW 172 [format "%-28s %6d s" $step [expr {[clock seconds] - $start}]]
+}
+
+# ============================================================================
+# Session, as the main route stage sets it up
+# ============================================================================
+
+# Layers, adjustments, padding and barred cells are those of flow/route.tcl,
+# because pin access and guides computed under other settings no longer
+# match the routed wires of the cells around the patch
+read_corner_views
+read_db $input_db
+set ::clock_tree_built 1
+read_constraints
+set_layer_parasitics
+apply_dont_use
+apply_placement_padding
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+  -clock ${min_clock_routing_layer}-${max_routing_layer}
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics from an earlier extraction, for edits that need timing
+if {[info exists env(ECO_SPEF)] && $env(ECO_SPEF) ne ""} {
+  foreach corner $corner_names {
+    read_spef -corner $corner $env(ECO_SPEF)
+  }
+}
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Input checks
+# ============================================================================
+
+# The round starts from the routed database before fill, with guides
+set fill_count  0
+set wired_nets  0
+set guided_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_count
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr wired_nets
+  }
+  if {[llength [$net getGuides]] > 0} {
+    incr guided_nets
+  }
+}
+if {$fill_count > 0} {
+  utl::error FLW 173 "$input_db holds $fill_count fill cells; the round reads the routed database before fill"
+}
+if {$wired_nets == 0 || $guided_nets == 0} {
+  utl::error FLW 174 "$input_db has $wired_nets routed and $guided_nets guided nets; it is not a routed database"
+}
+utl::info FLW 175 "$wired_nets routed nets, $guided_nets with guides"
+
+# Place, orientation and status of every start cell
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] \
+    [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+set step_start [clock seconds]
+global_route -start_incremental
+
+set ::eco_dirty_nets {}
+set ::eco_new_insts  {}
+source $edit_file
+
+set new_insts [dict create]
+foreach name $::eco_new_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 176 "the edits name a new instance $name that does not exist"
+  }
+  dict set new_insts $name $inst
+}
+step_done "edits" $step_start
+
+# ============================================================================
+# Legalization with every start cell locked
+# ============================================================================
+
+set step_start [clock seconds]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && ![dict exists $new_insts $name]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+  }
+}
+
+set moved   {}
+set removed {}
+dict for {name record} $start_cells {
+  if {[dict exists $new_insts $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  lassign $record location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend moved $name
+  }
+}
+set report [open $report_dir/eco_cells.txt w]
+puts $report [format "%-24s %8d" "start_cells"   [dict size $start_cells]]
+puts $report [format "%-24s %8d" "new_or_resized" [dict size $new_insts]]
+puts $report [format "%-24s %8d" "removed"       [llength $removed]]
+puts $report [format "%-24s %8d" "start_cells_moved" [llength $moved]]
+dict for {name inst} $new_insts {
+  lassign [$inst getLocation] x y
+  puts $report [format "new  %-40s %-24s %9.3f %9.3f" $name [[$inst getMaster] getName] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+foreach name $moved {
+  puts $report "moved $name"
+}
+close $report
+if {[llength $moved] > 0} {
+  utl::error FLW 177 "[llength $moved] start cells are not where they started, for example [lrange $moved 0 4]"
+}
+check_placement -verbose
+utl::info FLW 178 "[dict size $new_insts] new or resized cells legalized, no start cell moved"
+step_done "legalization" $step_start
+
+# ============================================================================
+# Wires of the dirty nets
+# ============================================================================
+
+# Every signal net on a new or resized cell is dirty as well as the nets
+# that the edits name
+set dirty_nets [dict create]
+foreach name $::eco_dirty_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 179 "the edits name a dirty net $name that does not exist"
+  }
+  dict set dirty_nets $name $net
+}
+dict for {name inst} $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty_nets [$net getName] $net
+    }
+  }
+}
+
+# The incremental global route gives new guides to the dirty nets, and the
+# detailed router routes only nets without wires, so a dirty net that kept
+# its old wire would keep a route that misses its new pins
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+set destroyed [destroy_wires [dict values $dirty_nets]]
+utl::info FLW 180 "[dict size $dirty_nets] dirty nets, $destroyed wires destroyed"
+
+# ============================================================================
+# Incremental global route
+# ============================================================================
+
+set step_start [clock seconds]
+tee -variable grt_log [list global_route -end_incremental \
+  -congestion_report_file $report_dir/eco_congestion.rpt -verbose]
+set rerouted_global -1
+set overflow -1
+foreach line [split $grt_log \n] {
+  regexp {GRT-0009\]\s+rerouting (\d+) nets} $line -> rerouted_global
+  regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+}
+if {$overflow < 0} {
+  utl::error FLW 181 "the incremental global route printed no congestion total"
+}
+if {$overflow > 0} {
+  utl::error FLW 182 "the incremental global route left $overflow overflow (see $report_dir/eco_congestion.rpt)"
+}
+utl::info FLW 183 "incremental global route: $rerouted_global nets rerouted, no overflow"
+step_done "incremental global route" $step_start
+
+# ============================================================================
+# Detailed route in a window
+# ============================================================================
+
+proc nets_without_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set routed_names [nets_without_wires]
+set report [open $report_dir/eco_nets_routed.txt w]
+puts $report [join $routed_names \n]
+close $report
+utl::info FLW 184 "[llength $routed_names] nets without wires go to the detailed router"
+
+# A detailed route of the whole routed block skips every net with wires
+# and still builds its first iteration over the whole die: the trial's six
+# nets took 26.5 GB at 20% of that iteration. The nets are routed instead
+# in a scratch session from the DEF, where only the nets with wiring near
+# the patch keep their wires, and the changed wires are copied back.
+
+# Held wiring around the guides of the nets to route, and the core of that
+# window whose nets the router may move, in um
+set window_margin_um      [stage_file ECO_WINDOW_MARGIN 10.0]
+set window_core_margin_um [stage_file ECO_WINDOW_CORE_MARGIN 1.0]
+
+set step_start [clock seconds]
+set work_base [file rootname $output_db]_patched
+write_db     $work_base.odb
+write_def    $work_base.def
+write_guides $work_base.guide
+set window_log $report_dir/eco_route_window.log
+file delete $window_log
+set status [catch {
+  exec env \
+    WINDOW_LEFS=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
+    WINDOW_DEF=$work_base.def \
+    WINDOW_GUIDES=$work_base.guide \
+    WINDOW_NETS=$report_dir/eco_nets_routed.txt \
+    WINDOW_TARGET=$work_base.odb \
+    WINDOW_OUTPUT=[file rootname $output_db]_routed.odb \
+    WINDOW_REPORTS=$report_dir \
+    WINDOW_MARGIN_UM=$window_margin_um \
+    WINDOW_CORE_MARGIN_UM=$window_core_margin_um \
+    WINDOW_SIGNAL_LAYERS=${min_routing_layer}-${max_routing_layer} \
+    WINDOW_CLOCK_LAYERS=${min_clock_routing_layer}-${max_routing_layer} \
+    DROUTE_END_ITER=$droute_end_iteration \
+    THREADS=$thread_count \
+    openroad -python -no_init -no_splash -exit -threads $thread_count eco/route_window.py \
+    >@ stdout 2>@ stderr
+} message]
+if {$status != 0} {
+  utl::error FLW 185 "window route failed: $message"
+}
+step_done "detailed route" $step_start
+
+# ============================================================================
+# Violations and checkpoint
+# ============================================================================
+
+# Violations after each router iteration, from the router's own log
+set file [open $window_log]
+set iteration ""
+set iterations {}
+set violations -1
+foreach line [split [read $file] \n] {
+  if {[regexp {Start (\d+)\S* .*iteration} $line -> iteration]} {
+    continue
+  }
+  if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
+    lappend iterations $iteration $count
+    set violations $count
+  }
+}
+close $file
+set report [open $report_dir/eco_route_iterations.txt w]
+puts $report [format "%-10s %12s" iteration violations]
+foreach {iteration count} $iterations {
+  puts $report [format "%-10s %12d" $iteration $count]
+}
+close $report
+if {$violations < 0} {
+  utl::error FLW 188 "no violation count in $window_log"
+}
+
+# No extraction runs in the round, since it drops the router's patches. A
+# round with violations keeps its result beside the output only.
+if {$violations > 0} {
+  file rename -force [file rootname $output_db]_routed.odb [file rootname $output_db]_failed.odb
+  utl::error FLW 189 "detailed route left $violations violations (see $report_dir/eco_route_drc.rpt)"
+}
+file rename -force [file rootname $output_db]_routed.odb $output_db
+utl::info FLW 190 "ECO round clean: [llength $routed_names] nets routed, written to $output_db"
+step_done "round" $round_start
