@@ -261,46 +261,104 @@ puts $report [join $routed_names \n]
 close $report
 utl::info FLW 184 "[llength $routed_names] nets without wires go to the detailed router"
 
-# A detailed route of the whole routed block skips every net with wires
-# and still builds its first iteration over the whole die: the trial's six
-# nets took 26.5 GB at 20% of that iteration. The nets are routed instead
-# in a scratch session from the DEF, where only the nets with wiring near
-# the patch keep their wires, and the changed wires are copied back.
-
-# Held wiring around the guides of the nets to route, and the core of that
-# window whose nets the router may move, in um
-set window_margin_um      [stage_file ECO_WINDOW_MARGIN 10.0]
-set window_core_margin_um [stage_file ECO_WINDOW_CORE_MARGIN 1.0]
-
-set step_start [clock seconds]
-set work_base [file rootname $output_db]_patched
-write_db     $work_base.odb
-write_def    $work_base.def
-write_guides $work_base.guide
-set window_log $report_dir/eco_route_window.log
-file delete $window_log
-set status [catch {
-  exec env \
-    WINDOW_LEFS=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
-    WINDOW_DEF=$work_base.def \
-    WINDOW_GUIDES=$work_base.guide \
-    WINDOW_NETS=$report_dir/eco_nets_routed.txt \
-    WINDOW_TARGET=$work_base.odb \
-    WINDOW_OUTPUT=[file rootname $output_db]_routed.odb \
-    WINDOW_REPORTS=$report_dir \
-    WINDOW_MARGIN_UM=$window_margin_um \
-    WINDOW_CORE_MARGIN_UM=$window_core_margin_um \
-    WINDOW_SIGNAL_LAYERS=${min_routing_layer}-${max_routing_layer} \
-    WINDOW_CLOCK_LAYERS=${min_clock_routing_layer}-${max_routing_layer} \
-    DROUTE_END_ITER=$droute_end_iteration \
-    THREADS=$thread_count \
-    openroad -python -no_init -no_splash -exit -threads $thread_count eco/route_window.py \
-    >@ stdout 2>@ stderr
-} message]
-if {$status != 0} {
-  utl::error FLW 185 "window route failed: $message"
+# ECO_ROUTE=window routes the nets in a scratch session from the DEF, where
+# only the nets with wiring near the patch keep their wires, and copies the
+# changed wires back; a detailed route of the whole routed block builds its
+# first iteration over the whole die (the trial's six nets took 26.5 GB at
+# 20% of that iteration). ECO_ROUTE=inplace runs the router on the whole
+# block in this session, as the main route stage does, so the router checks
+# every new wire against every wire it meets (r16: three corner-spacing
+# markers against wires held as special shapes in the window).
+set route_mode [stage_file ECO_ROUTE window]
+if {$route_mode ni {window inplace}} {
+  utl::error FLW 191 "ECO_ROUTE is $route_mode, not window or inplace"
 }
-step_done "detailed route" $step_start
+
+if {$route_mode eq "inplace"} {
+  # A pin that finds no access point stops the router (DRT-1231). Its net
+  # loses its wire too and the route starts again, at most three times.
+  set step_start [clock seconds]
+  set route_log $report_dir/eco_route_inplace.log
+  file delete $route_log
+  set retried_nets {}
+  for {set attempt 1} {1} {incr attempt} {
+    set route_output ""
+    set status [catch {
+      tee -variable route_output [list detailed_route \
+        -output_drc      $report_dir/eco_route_drc.rpt \
+        -droute_end_iter $droute_end_iteration \
+        -verbose         1]
+    } message]
+    set file [open $route_log a]
+    puts $file $route_output
+    puts $file $message
+    close $file
+    if {$status == 0} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$route_output\n$message"]
+    if {[llength $pins] == 0 || $attempt >= 3} {
+      utl::error FLW 192 "detailed route failed on attempt $attempt: $message"
+    }
+    set nets {}
+    foreach {whole pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set pin_name  [string range $pin [expr {[string last / $pin] + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+        utl::error FLW 193 "no net at $pin, which has no access point"
+      }
+      lappend nets [[$inst findITerm $pin_name] getNet]
+    }
+    set destroyed [destroy_wires $nets]
+    lappend retried_nets {*}[lmap net $nets {$net getName}]
+    utl::warn FLW 194 "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $destroyed more wires destroyed"
+  }
+  step_done "detailed route" $step_start
+  write_db [file rootname $output_db]_routed.odb
+  set window_log $route_log
+} else {
+  # A detailed route of the whole routed block skips every net with wires
+  # and still builds its first iteration over the whole die: the trial's six
+  # nets took 26.5 GB at 20% of that iteration. The nets are routed instead
+  # in a scratch session from the DEF, where only the nets with wiring near
+  # the patch keep their wires, and the changed wires are copied back.
+
+  # Held wiring around the guides of the nets to route, and the core of that
+  # window whose nets the router may move, in um
+  set window_margin_um      [stage_file ECO_WINDOW_MARGIN 10.0]
+  set window_core_margin_um [stage_file ECO_WINDOW_CORE_MARGIN 1.0]
+
+  set step_start [clock seconds]
+  set work_base [file rootname $output_db]_patched
+  write_db     $work_base.odb
+  write_def    $work_base.def
+  write_guides $work_base.guide
+  set window_log $report_dir/eco_route_window.log
+  file delete $window_log
+  set status [catch {
+    exec env \
+      WINDOW_LEFS=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
+      WINDOW_DEF=$work_base.def \
+      WINDOW_GUIDES=$work_base.guide \
+      WINDOW_NETS=$report_dir/eco_nets_routed.txt \
+      WINDOW_TARGET=$work_base.odb \
+      WINDOW_OUTPUT=[file rootname $output_db]_routed.odb \
+      WINDOW_REPORTS=$report_dir \
+      WINDOW_MARGIN_UM=$window_margin_um \
+      WINDOW_CORE_MARGIN_UM=$window_core_margin_um \
+      WINDOW_SIGNAL_LAYERS=${min_routing_layer}-${max_routing_layer} \
+      WINDOW_CLOCK_LAYERS=${min_clock_routing_layer}-${max_routing_layer} \
+      DROUTE_END_ITER=$droute_end_iteration \
+      THREADS=$thread_count \
+      openroad -python -no_init -no_splash -exit -threads $thread_count eco/route_window.py \
+      >@ stdout 2>@ stderr
+  } message]
+  if {$status != 0} {
+    utl::error FLW 185 "window route failed: $message"
+  }
+  step_done "detailed route" $step_start
+}
 
 # ============================================================================
 # Violations and checkpoint

@@ -86,7 +86,7 @@ $(STALL_SYNTH_OUTPUTS) &: $(STALL_STAMPS)/1_synth.sum
 STALL_START      := $(BUILD_DIR)/5_3_eco.odb
 STALL_BASE_SYNTH := $(BUILD_DIR)/1_synth.v
 STALL_CHAINS_IN  := $(BUILD_DIR)/scan_chains.txt
-STALL_RUN         = env BUILD_DIR=$(STALL_DIR) THREADS=$(THREADS) $(OPENROAD_RUN)
+STALL_RUN         = env BUILD_DIR=$(STALL_DIR) THREADS=$(THREADS) ECO_ROUTE=inplace $(OPENROAD_RUN)
 STALL_FINAL      := $(STALL_DIR)/6_final.gds $(STALL_DIR)/6_final.odb $(STALL_DIR)/6_final.spef
 STALL_KIT_LEFS   := $(filter-out %asap7_tech_1x_201209.lef,$(KIT_LEFS))
 STALL_KIT_LIBS   := $(call kit_libs,SS)
@@ -119,7 +119,7 @@ $(STALL_DIR)/eco_cones.tcl: $(STALL_STAMPS)/eco_cones.sum
 
 # Cones, scan, clock and repair in one round, routed incrementally
 STALL_ROUND_INPUTS = $(STALL_START) $(STALL_CHAINS_IN) $(STALL_DIR)/eco_cones.tcl eco/eco_round.tcl \
-                     eco/route_window.py eco/stall_counters/apply_cones.tcl $(SDC_SOURCES) $(SETTINGS) \
+                     eco/stall_counters/apply_cones.tcl ECO_ROUTE=inplace $(SDC_SOURCES) $(SETTINGS) \
                      $(POST_PLACE) $(KIT_CORNER_VIEWS)
 
 $(STALL_STAMPS)/5_1_cones.sum: $(STALL_START) $(STALL_DIR)/eco_cones.tcl FORCE

@@ -421,7 +421,25 @@ foreach name $new_registers {
   dict lappend followers $best $name
 }
 
-set scan_enable [$block findNet scan_en]
+# Scan enable from the nearest copy in its buffer tree
+set scan_enable_copies [buffer_copies [$block findNet scan_en]]
+proc nearest_copy {copies inst} {
+  lassign [inst_centre $inst] x y
+  set best [lindex $copies 0]
+  set best_distance 1e18
+  foreach copy $copies {
+    set centre [driver_centre $copy]
+    if {$centre eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $copy
+    }
+  }
+  return $best
+}
 set next_of [dict create]
 set rows_by_chain [dict create]
 foreach row $chain_rows {
@@ -470,7 +488,7 @@ dict for {chain names} $rows_by_chain {
     foreach new_name $ordered {
       set inst [$block findInst $new_name]
       [$inst findITerm SI] connect $previous
-      [$inst findITerm SE] connect $scan_enable
+      [$inst findITerm SE] connect [nearest_copy $scan_enable_copies $inst]
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block ${eco_prefix}scan_[llength $new_rows]]
