@@ -218,7 +218,7 @@ route the nets named in a marker again as regular nets, as attempt 3 did
 for all of them but only for those few.
 
 The picture shows the trial database with the three buffers ringed in red
-(``eco/trial_picture.py``).
+(``eco/eco_picture.py``).
 
 .. image:: pictures/r16_eco_trial.png
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# trial_picture.py   Layout picture with the ECO round's new cells ringed
+# eco_picture.py   Layout picture with the ECO round's new cells ringed
 # ----------------------------------------------------------------------------
 
 import os
@@ -35,7 +35,7 @@ def new_cell_places(cells_report):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: trial_picture.py DATABASE CELLS_REPORT PNG")
+        sys.exit("usage: eco_picture.py DATABASE CELLS_REPORT PNG")
     database, cells_report, picture = (os.path.abspath(name) for name in sys.argv[1:])
     places = new_cell_places(cells_report)
 
