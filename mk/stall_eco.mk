@@ -91,7 +91,7 @@ STALL_FINAL      := $(STALL_DIR)/6_final.gds $(STALL_DIR)/6_final.odb $(STALL_DI
 STALL_KIT_LEFS   := $(filter-out %asap7_tech_1x_201209.lef,$(KIT_LEFS))
 STALL_KIT_LIBS   := $(call kit_libs,SS)
 
-.PHONY: stall-eco stall-cones
+.PHONY: stall-eco stall-cones stall-picture
 
 stall-eco: $(STALL_DIR)/6_final.gds
 stall-cones: $(STALL_DIR)/eco_cones.tcl
@@ -245,3 +245,8 @@ stall-check-views:
 stall-check-views-selftest:
 	$(MAKE) check-views-selftest VIEWS_DB=$(STALL_DB) VIEWS_DIR=$(STALL_VIEWS) \
 	  VIEWS_SELFTEST=/tmp/shikoku_idu_stall_views_selftest
+
+# Layout picture of the ECO level with the round's new cells ringed
+stall-picture: $(STALL_DIR)/6_final.odb
+	$(PYTHON_EXE) eco/eco_picture.py $(STALL_DIR)/6_final.odb $(STALL_DIR)/reports/eco_cells.txt \
+	  $(STALL_DIR)/6_final_eco_cells.png
