@@ -700,6 +700,7 @@ utl::info FLW 319 "[llength $over] start leaves gave their new sinks back; leave
 # odb refuses to touch a held instance or net later in the round.
 set eco_cone_setup_margin 40
 set eco_cone_hold_margin  15
+set eco_cell_pad_sites    1
 
 proc legalize_new_cells {start_insts} {
   set held {}
@@ -732,6 +733,20 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 320 "repair held away from [llength $held_nets] start nets; [dict size $touched_nets] nets open to it"
+
+# The new cells gather round the register port, where the first routed
+# attempt put 229 of them in one 10 um square on top of the start cells and
+# left 12,063 router violations after the first iteration. One site of
+# padding each side spreads them.
+set padded {}
+foreach inst $new_insts {
+  lappend padded {*}[get_cells [$inst getName]]
+}
+foreach name $::stall_eco::clock_buffers {
+  lappend padded {*}[get_cells $name]
+}
+set_placement_padding -instances $padded -left $eco_cell_pad_sites -right $eco_cell_pad_sites
+utl::info FLW 326 "[llength $padded] new cells legalized with $eco_cell_pad_sites sites of padding each side"
 
 legalize_new_cells $start_insts
 estimate_parasitics -placement
