@@ -176,7 +176,7 @@ STALL_CHANGED  = $(shell cd $(STALL_SRC) 2> /dev/null && for file in rtl/*.sv; d
 .PHONY: signoff-stall-eco stall-frozen-except stall-power-sources stall-own-checks
 .PHONY: stall-check-floorplan stall-check-floorplan-selftest stall-check-scan stall-check-scan-selftest
 .PHONY: stall-check-xprop stall-check-shares stall-check-fill stall-clock-report stall-check-views
-.PHONY: stall-check-views-selftest
+.PHONY: stall-check-views-selftest stall-check-lef stall-check-lef-selftest
 
 # The removed start cells of the [frozen] exceptions, written from the
 # round's cell list
@@ -208,7 +208,8 @@ signoff-stall-eco: $(STALL_DIR)/6_final.gds
 stall-own-checks: stall-check-floorplan stall-check-floorplan-selftest stall-check-scan \
                   stall-check-scan-selftest stall-check-xprop check-xprop-selftest stall-check-shares \
                   stall-check-fill check-fill-selftest stall-clock-report stall-check-views \
-                  stall-check-views-selftest stall-check-queue-range stall-check-queue-range-selftest
+                  stall-check-views-selftest stall-check-queue-range stall-check-queue-range-selftest \
+                  stall-check-lef stall-check-lef-selftest
 
 stall-check-floorplan:
 	FLOORPLAN_DB=$(STALL_DB) SCAN_CHAINS=$(STALL_CHAINS) BUILD_DIR=$(STALL_DIR) \
@@ -250,3 +251,17 @@ stall-check-views-selftest:
 stall-picture: $(STALL_DIR)/6_final.odb
 	$(PYTHON_EXE) eco/eco_picture.py $(STALL_DIR)/6_final.odb $(STALL_DIR)/reports/eco_cells.txt \
 	  $(STALL_DIR)/6_final_eco_cells.png
+
+# The ECO's LEF keeps release 1.0's outline and pins
+STALL_FROZEN_LEF := $(BUILD_DIR)/views/lef/shikoku_idu.lef
+STALL_ECO_LEF    := $(STALL_VIEWS)/lef/shikoku_idu.lef
+
+stall-check-lef:
+	$(PYTHON_EXE) eco/stall_counters/lef_compare.py $(STALL_FROZEN_LEF) $(STALL_ECO_LEF)
+
+# One pin shape moved by a grid step must fail the comparison
+stall-check-lef-selftest:
+	$(PYTHON_EXE) eco/stall_counters/lef_compare.py $(STALL_FROZEN_LEF) $(STALL_ECO_LEF) \
+	  --damage $(STALL_DIR)/lef_damaged.lef
+	! $(PYTHON_EXE) eco/stall_counters/lef_compare.py $(STALL_FROZEN_LEF) $(STALL_DIR)/lef_damaged.lef
+	@echo "SELFTEST PASS the LEF comparison failed on a moved pin shape"
