@@ -276,7 +276,10 @@ if {$route_mode ni {window inplace}} {
 
 if {$route_mode eq "inplace"} {
   # A pin that finds no access point stops the router (DRT-1231). Its net
-  # loses its wire too and the route starts again, at most three times.
+  # loses its wire too and the route starts again, at most five times; the
+  # pins are on wired nets that a later iteration rips up near a violation,
+  # for which the router has found no access points (stall ECO: two pins in
+  # the third iteration of the first attempt).
   set step_start [clock seconds]
   set route_log $report_dir/eco_route_inplace.log
   file delete $route_log
@@ -297,7 +300,7 @@ if {$route_mode eq "inplace"} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} "$route_output\n$message"]
-    if {[llength $pins] == 0 || $attempt >= 3} {
+    if {[llength $pins] == 0 || $attempt >= 5} {
       utl::error FLW 192 "detailed route failed on attempt $attempt: $message"
     }
     set nets {}

@@ -227,6 +227,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each net pulls a cell with a total weight of 1, shared by its other pins,
+# so that a wide net such as the core reset (114 new loads) does not pull
+# its gates away from their registers; in the first routed attempt 93
+# counter gates sat in a channel beside the reset driver and left 1,247
+# router violations there after 64 iterations.
 set fixed_points [dict create]
 set neighbours   [dict create]
 set pinned       [dict create]
@@ -242,24 +247,42 @@ foreach inst $new_insts {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} {
       continue
     }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$pins < 1} {
+      continue
+    }
+    set weight [expr {1.0 / $pins}]
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst} {
         continue
       }
       if {[dict exists $start_insts [$other_inst getName]]} {
-        lappend points [inst_centre $other_inst]
+        lappend points [list {*}[inst_centre $other_inst] $weight]
       } else {
-        lappend others [$other_inst getName]
+        lappend others [list [$other_inst getName] $weight]
       }
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $weight]
     }
   }
   dict set fixed_points $name $points
-  dict set neighbours $name [lsort -unique $others]
+  dict set neighbours $name $others
+}
+
+proc weighted_centre {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_w 0.0
+  foreach point $points {
+    lassign $point x y w
+    set sum_x [expr {$sum_x + $w * $x}]
+    set sum_y [expr {$sum_y + $w * $y}]
+    set sum_w [expr {$sum_w + $w}]
+  }
+  return [list [expr {$sum_x / $sum_w}] [expr {$sum_y / $sum_w}]]
 }
 utl::info FLW 324 "[dict size $pinned] new registers placed at the centre of their module's registers"
 
@@ -280,13 +303,14 @@ for {set round 0} {$round < 30} {incr round} {
       continue
     }
     set points [dict get $fixed_points $name]
-    foreach other [dict get $neighbours $name] {
+    foreach entry [dict get $neighbours $name] {
+      lassign $entry other weight
       if {[dict exists $position $other]} {
-        lappend points [dict get $position $other]
+        lappend points [list {*}[dict get $position $other] $weight]
       }
     }
     if {[llength $points] > 0} {
-      dict set position $name [point_centre $points]
+      dict set position $name [weighted_centre $points]
     }
   }
 }
