@@ -318,12 +318,14 @@ to U5, with the reason in place of a fix.
        global and detailed route had failed twice on this block (3.2 and
        1.5 million violations).
      - Serious
-     - The ECO starts from the routed database before fill, destroys the
-       wires of every net whose pins changed, and routes those nets in a
-       window around held wiring. The round was proven on a trial patch
-       first (``runs/r16_eco_trial_round.rst``).
-     - r16 (trial round, clean route); the routing and DRC checks of the
-       ECO's sign-off run
+     - The ECO starts from the routed database before fill, runs no
+       extraction before routing (which drops every router patch, the cause
+       of r10's and r12's failures), destroys the wires of every net whose
+       pins changed and routes those nets again. The round was tried on a
+       trial patch first (``runs/r16_eco_trial_round.rst``).
+     - r16 (trial round in a window: no router marker, three corner-spacing
+       markers at sign-off); r17 (three rounds on the stall patch, each
+       stopped on router markers; open, see ``signoff/pending``)
      - yes: the in-place detailed route of the trial's nets built its first
        iteration over the whole die and was stopped (r16, first attempt)
    * - E5

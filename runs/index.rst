@@ -13,9 +13,9 @@ standard-cell area without macros. A dash means that the stage was not reached.
 The records beside this table give the cause and fix of each run that decided
 something.
 
-====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
+====  ==========  =====================  ==========  =========  ========== ========  =====  =========  ===========
 Run   Commit      Stage reached          WNS         TNS        Hold WNS   Overflow  DRC    Cells      Area (um2)
-====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
+====  ==========  =====================  ==========  =========  ========== ========  =====  =========  ===========
 r01   ceed414     synthesis, 16 entries  -83         --         --         --        --     79,024     9,481
 r02   ceed414+    synthesis, 12 entries  --          --         --         --        --     70,749     8,321
 r03   ceed414+    placement, 16 entries  -261.5      -9,172     +12.0      --        --     82,278     10,564
@@ -42,7 +42,10 @@ r14   ce941a2     global route           +26.2       0          +13.8 (FF) 0    
 r14   ce941a2     final, clean route     +16.1 [6]   0          +4.5 (FF)  --        0      85,400     10,678
 r15   7e4595c     final, clean route     +16.1 [7]   0          +4.5 (FF)  --        0      85,400     10,678
 r16   fb6adf3     ECO trial round        +16.1 [8]   0          +7.1 (FF)  0         3 [8]  85,403     10,678
-====  ==========  =====================  ==========  =========  =========  ========  =====  =========  ===========
+r17   7807587+    ECO round 1, stopped   --          --         --         0         DRT    --         --
+r17   746974b     ECO round 2, stopped   --          --         --         0         1,247  --         --
+r17   90dd2a1     ECO round 3, finished  -55.3 [9]   -158 [9]   +5.4 [9]   0         586    86,077     10,783
+====  ==========  =====================  ==========  =========  ========== ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.
 r02 and r03 ran on the working tree of their day, on top of the commit named
@@ -81,3 +84,10 @@ corner-spacing markers of ``signoff run --only routing`` on the result.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run. It
 is written by ``make signoff SIGNOFF_ARGS=--record`` and is not edited by
 hand.
+
+[9] r17 (``runs/r17_stall_counter_eco.rst``): release 1.1's functional ECO on
+release 1.0's routed database. Round 1 stopped on pins without access
+points (DRT-1231), rounds 2 and 3 on router markers left after 64
+iterations. Round 3 was finished by hand and signed off: the figures are the
+sign-off command's, whose own routing check found none of the router's 586
+markers. Cells are placed cells without fill.

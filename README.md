@@ -4,9 +4,20 @@ Shikoku-IDU is the out-of-order tensor instruction dispatch unit of one inferenc
 
 ![Routed layout, run r15](runs/pictures/layout_small.png)
 
-The design is signed off, and release 1.0 is the commit tagged `v1.0` (816eb90). Run r15 (commit 7e4595c, one `make signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty build folder) ended in SIGNOFF PASS on all 28 checks of the sign-off command, with every own check passing, and `signoff run signoff/shikoku_idu.toml --release` on r15's build at 816eb90, which holds r15's `runs/signoff.csv`, ended in SIGNOFF PASS on 29 checks, the record check among them. r13's last miss, clock slew at TT (68.1 ps against 60), is closed at 44.7 ps by a tree stage that regroups clock leaves by position (`runs/r14_clock_leaves.rst`). The hand-off views (`make views`) are built from r15's final database.
+Release 1.0 is signed off. Release 1.1, which adds four engine stall counters to the register map by a functional ECO on the routed release 1.0 database, is **not signed off**: its best database misses setup at SS by 55.3 ps on four counter endpoints, and the ECO round's own route stops on router markers, so `make signoff` stops at the ECO level (section 1.2, `runs/r17_stall_counter_eco.rst`, `signoff/pending`).
+
+The releases are listed below with the commit and the run that signed each off. The git tags do not reach the landed repository, so this table is the record.
+
+| Release | Commit | Signed off by | Verdict |
+|---|---|---|---|
+| 1.0 | 816eb90 (tag `v1.0`) | r15, `make signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty build at 7e4595c, and `signoff run signoff/shikoku_idu.toml --release` at 816eb90 | SIGNOFF PASS, 29 checks |
+| 1.1 | none | r17 round 3, best database, `signoff run signoff/shikoku_idu_stall.toml` at 90dd2a1 | SIGNOFF FAIL on `slack` (setup -55.3 ps) and `record`; not released |
+
+Release 1.0 was rebuilt from an empty build folder at 5662a2a with `make signoff THREADS=12` in this work, and its sign-off run again gave SIGNOFF PASS (28 checks; the lock check has no locked copy to compare in that folder) with r15's figures (setup +16.1 ps, hold +4.5 ps, 74,455 cells after synthesis). That build is the start database of r17.
 
 ## 1 Targets and results
+
+### 1.1 Release 1.0
 
 The table gives each target of the specification with the best measured figure, the run that made it and its commit. Figures before routing use estimated parasitics, and every figure that rests on the typical-only macro views is an estimate.
 
@@ -35,6 +46,30 @@ The exit criteria are met on r15:
 3. The testbench gives 8 cycles from acceptance to issue (limit 10) and 507 cycles for the stream (limit 520), the stream at 12, 16 and 32 entries alike.
 4. The fill bus meets its budgets on the extracted parasitics at SS and FF with the neighbour's pin positions (`make check-fill`, worst hold 18.1 ps at FF, budgets used 156.0, 67.8 and 188.4 ps at FF).
 
+### 1.2 Release 1.1, stall counters
+
+Release 1.1 is built by `make stall-eco` in `build/shikoku_idu_stall` and signed off by `make signoff-stall-eco` with `signoff/shikoku_idu_stall.toml`, which includes the locked limits unchanged. The RTL and bench changes are patches in `eco/stall_counters/`, applied by make to a copy of the frozen sources. The table gives the best database, r17's third round taken through the finish stage by hand, against release 1.0 (r15). Figures are the sign-off command's unless named otherwise.
+
+| Target | Limit | Release 1.0 (r15) | Release 1.1 (r17, round 3, 90dd2a1) |
+|---|---|---|---|
+| core_clk setup at SS | no negative slack | +16.1 ps | **-55.3 ps**, 4 of 18,481 endpoints (stall_counter[96] to [126]) |
+| Hold at SS, TT and FF | no negative slack | +4.5 ps | +5.4 ps |
+| Clock slew at TT | at most 60 ps | 44.7 ps | 45.0 ps |
+| Skew and insertion at SS | 80 and 350 ps | 62.1 and 223.5 ps | 62.1 and 223.5 ps (`stall-clock-report`) |
+| Static IR drop | at most 2% | 1.90% (13.3 mV) | 1.89% (13.2 mV), 37.5 mW |
+| Outline, pins, pin order | unchanged | | unchanged (frozen check) |
+| Placement and clock tree of the start | unchanged but for the listed exceptions | | 0 cells moved; 226 removed and 8 leaf buffers and 136 sinks added, listed |
+| Cells added | at most 1,300 (goal) | | 903 |
+| Nets routed again | | | 1,796 |
+| Equivalence with the patched netlist | | | passed, 6 of 6 |
+| Routing and DRC | no marker | 0 | 0 in the sign-off checks; 586 in the ECO round's own router count |
+| Stream, latency | 520 and 10 cycles | 507, 8 | 507, 8 at 12, 16 and 32 entries (`stall-check-queue-range`) |
+| Bench, coverage, mutants | | pass | pass; mutants 28 of 30 and 20 of 20, 29 of 30 and 18 of 20 with seed 2 |
+
+The ECO compares the frozen and the patched netlists by simulation on random values, because synthesis renumbers gates across the flattened design: 136 registers are new and the 32 `read_data` registers change. Their cones are copied into the database with every start cell locked, the new registers join the nearest core_clk chains and eight new leaves of the register tree, and the changed nets are routed on the whole block in one session (`eco/eco_round.tcl`, `ECO_ROUTE=inplace`). The trial round of r16 found why the earlier incremental routes of r10 and r12 failed: both extracted the database before routing it again, which drops every router patch. The review rows E1 to E8 in `doc/design_review.rst` list the release 1.1 plan's findings and their coverage.
+
+What is open for release 1.1: the new cells gather beside the register port (812 of 903 in a 20 um square), where the router keeps markers and the counter carries miss setup; the next round should spread them and then run the threshold-swap stage. The views, the LEF comparison with release 1.0 and the fill-bus, shares, four-state and queue-range own checks have not been run on an ECO database, and `runs/signoff.csv` has no row for the ECO level.
+
 ## 2 RTL freeze
 
 The RTL is frozen as it stands at commit 9f3a4e7, with `QUEUE_ENTRIES` = 12. Its last change made the queue size check fatal in every build, with the same netlist, byte for byte, at 12 entries. The queue size is set in one place, `QUEUE_ENTRIES_DEFAULT` in `rtl/idu_pkg.sv`, which synthesis, the testbench and `check-queue-range` all read. An odd size or one outside 12 to 32 stops synthesis, every Verilator build (also under `-Wno-fatal`) and the Icarus compile, and a `QUEUE_ENTRIES` variable given to make or to `flow/synth.tcl` is refused with a message that names the package. The outline comes from the cell area measured after the tree, repair and hold cells: 10,088.6 um2 at the global route of r05, plus 187.3 um2 that synthesis gives for the RTL changes made after r05, or 10,275.9 um2 (`frozen_cell_area` in `flow/settings.tcl`). With 3,626.1 um2 of macros and the taps, 52% utilization at 1.2 wide to 1 high gives a die of 184.896 x 154.032 um (core 27,011 um2), on which the floorplan is built. The first run on it (r08) measured 10,395.9 um2 of cells at global route, 52.4% utilization. The floorplan check compares the core with the frozen figure at every run. From now on every RTL change names its reason (a report, a review or a failing test) in its commit.
@@ -49,6 +84,7 @@ The tree stage regroups clock leaves by position (`runs/r14_clock_leaves.rst`). 
 
 Open:
 
+- Release 1.1 is not signed off (section 1.2 and `signoff/pending`).
 - The design is about 74,500 cells after synthesis against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
 
 ## 4 Test
@@ -57,9 +93,9 @@ The test command is the one that CI runs:
 
     make ci
 
-CI on a clean clone of 816eb90 with an empty HOME passed (6 passed, 0 failed) in 518 s with four threads, beside the release run. It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test. It ends with a line giving the number of steps passed and failed. `.ci/run` installs any missing plain tool and then runs the same command.
+CI on a clean clone of 90dd2a1 with an empty HOME passed (8 passed, 0 failed) in about 6 minutes with four threads. It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test, and for release 1.1 the patched copy of the sources with its bench, coverage and mutants (`signoff run signoff/shikoku_idu_stall.toml --only lock,design,bench,mutants,coverage`). It ends with a line giving the number of steps passed and failed. `.ci/run` installs any missing plain tool and then runs the same command.
 
-`make signoff` rebuilds the design to GDS, runs the ECO stage, writes the hand-off views (`make views`: GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC, each read back by `make check-views`) and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r15 it took 82 minutes to the GDS with 12 threads (detailed route 2,740 s) and 20 minutes more for the views and the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
+`make signoff` signs off release 1.0 and then release 1.1 (`make signoff-stall-eco`, with the ECO level's own checks as `stall-own-checks`); at present it stops at the ECO round (section 1.2). For release 1.0 it rebuilds the design to GDS, runs the ECO stage, writes the hand-off views (`make views`: GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC, each read back by `make check-views`) and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r15 it took 82 minutes to the GDS with 12 threads (detailed route 2,740 s) and 20 minutes more for the views and the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
 
 Every stage and every hand-off view is rebuilt by content, not by file date. Beside its checkpoint each stage keeps a sum file (`build/shikoku_idu/stamps/3_place.sum`, and `views/stamps/` for the views) with the SHA-256 of every file it reads, the upstream checkpoint and the kit views included, and the environment settings it takes, such as `ECO_ROUNDS`. `scripts/stage_sum.py` rewrites a sum only when a checksum differs and stops the build when an input is missing. A fresh checkout or a build folder restored from a cache therefore starts no stage, and a checkpoint rebuilt with the same content starts none below it. `make -n` shows what would run. Because a dry run cannot know a checkpoint before it is rebuilt, it lists a stage below one that will run only when the stage's own inputs have changed. Note that the dry run writes the new sums of the stages it lists, so those stages stay due for the next build even if the edit is undone.
 
@@ -90,6 +126,7 @@ The ASAP7 platform files are read in place from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | Own checks, the feed-point generator and pictures |
+| `eco/` | ECO round, release 1.1 patches and their edit scripts (`eco/stall_counters/`), trial round |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface, floorplan note, integration notes and review table |
 | `runs/` | Run table and run records |
