@@ -14,6 +14,7 @@ eco_setting THREADS
 
 source flow/common.tcl
 source flow/post_place.tcl
+source eco/placement_report.tcl
 
 set input_db   [eco_setting ECO_INPUT]
 set edit_file  [eco_setting ECO_EDITS]
@@ -237,6 +238,31 @@ if {$overflow > 0} {
 }
 utl::info FLW 183 "incremental global route: $rerouted_global nets rerouted, no overflow"
 step_done "incremental global route" $step_start
+
+# ============================================================================
+# Judgement before the detailed route
+# ============================================================================
+
+# Every path through a new cell at SS on the global-route estimate keeps
+# the margin that release 1.0 kept between that estimate and the sign-off
+# figure (run record r11: 40 ps), so that the detailed route starts only
+# where timing is nearly met. The new cells' placement report was written
+# by the edits.
+set new_cell_margin_ps [stage_file ECO_NEW_CELL_MARGIN_PS 40.0]
+estimate_parasitics -global_routing
+set worst_new [::eco_place::new_cell_slack [dict keys $new_insts] $report_dir/eco_new_cell_paths_grt.txt]
+utl::info FLW 195 [format "worst setup slack at SS through a new cell on the global-route estimate: %.1f ps (margin %.1f ps)" \
+  $worst_new $new_cell_margin_ps]
+if {[stage_file ECO_STOP_AFTER ""] eq "global_route"} {
+  write_db [file rootname $output_db]_grt.odb
+  utl::info FLW 196 "ECO_STOP_AFTER=global_route: stopped before the detailed route, [file rootname $output_db]_grt.odb written"
+  exit 0
+}
+if {$worst_new < $new_cell_margin_ps} {
+  write_db [file rootname $output_db]_grt.odb
+  utl::error FLW 197 [format "a path through a new cell reads %.1f ps at SS on the global-route estimate, under the %.1f ps margin (see %s)" \
+    $worst_new $new_cell_margin_ps $report_dir/eco_new_cell_paths_grt.txt]
+}
 
 # ============================================================================
 # Detailed route in a window

@@ -117,9 +117,16 @@ $(STALL_DIR)/eco_cones.tcl: $(STALL_STAMPS)/eco_cones.sum
 	  --db-cells $(STALL_DIR)/start_cells.txt --lef $(STALL_KIT_LEFS) --liberty $(filter %.gz,$(STALL_KIT_LIBS)) \
 	  --out $@ --report $(STALL_DIR)/reports/eco_diff.txt
 
-# Cones, scan, clock and repair in one round, routed incrementally
+# Cones, scan, clock and repair in one round, routed incrementally. No
+# 10 um bin that the new cells fill by 1% or more may exceed a standard-cell
+# density of 0.70. Release 1.0 reads a mean of 0.46 outside macros, 0.57 at
+# the 90th percentile of its bins and 0.81 in its densest bin, beside the
+# macro pins; r17's new cells filled 40% of two bins, which read 0.83 and
+# 0.80 and held most of its router violations.
+STALL_DENSITY_LIMIT := 0.70
 STALL_ROUND_INPUTS = $(STALL_START) $(STALL_CHAINS_IN) $(STALL_DIR)/eco_cones.tcl eco/eco_round.tcl \
-                     eco/stall_counters/apply_cones.tcl ECO_ROUTE=inplace $(SDC_SOURCES) $(SETTINGS) \
+                     eco/stall_counters/apply_cones.tcl eco/placement_report.tcl ECO_ROUTE=inplace \
+                     ECO_DENSITY_LIMIT=$(STALL_DENSITY_LIMIT) $(SDC_SOURCES) $(SETTINGS) \
                      $(POST_PLACE) $(KIT_CORNER_VIEWS)
 
 $(STALL_STAMPS)/5_1_cones.sum: $(STALL_START) $(STALL_DIR)/eco_cones.tcl FORCE
@@ -127,7 +134,7 @@ $(STALL_STAMPS)/5_1_cones.sum: $(STALL_START) $(STALL_DIR)/eco_cones.tcl FORCE
 
 $(STALL_DIR)/5_1_cones.odb $(STALL_DIR)/scan_chains.txt &: $(STALL_STAMPS)/5_1_cones.sum
 	/usr/bin/time -f "cones %e s, %M kB" -o $(STALL_DIR)/logs/5_1_cones.time \
-	  env ECO_INPUT=$(STALL_START) ECO_EDITS=eco/stall_counters/apply_cones.tcl \
+	  env ECO_INPUT=$(STALL_START) ECO_EDITS=eco/stall_counters/apply_cones.tcl ECO_DENSITY_LIMIT=$(STALL_DENSITY_LIMIT) \
 	  ECO_OUTPUT=$(STALL_DIR)/5_1_cones.odb ECO_REPORTS=$(STALL_DIR)/reports \
 	  ECO_CONES=$(STALL_DIR)/eco_cones.tcl ECO_CHAINS_IN=$(STALL_CHAINS_IN) \
 	  ECO_CHAINS_OUT=$(STALL_DIR)/scan_chains.txt \
@@ -209,7 +216,7 @@ stall-own-checks: stall-check-floorplan stall-check-floorplan-selftest stall-che
                   stall-check-scan-selftest stall-check-xprop check-xprop-selftest stall-check-shares \
                   stall-check-fill check-fill-selftest stall-clock-report stall-check-views \
                   stall-check-views-selftest stall-check-queue-range stall-check-queue-range-selftest \
-                  stall-check-lef stall-check-lef-selftest
+                  stall-check-lef stall-check-lef-selftest stall-check-placement stall-check-placement-selftest
 
 stall-check-floorplan:
 	FLOORPLAN_DB=$(STALL_DB) SCAN_CHAINS=$(STALL_CHAINS) BUILD_DIR=$(STALL_DIR) \
@@ -265,3 +272,18 @@ stall-check-lef-selftest:
 	  --damage $(STALL_DIR)/lef_damaged.lef
 	! $(PYTHON_EXE) eco/stall_counters/lef_compare.py $(STALL_FROZEN_LEF) $(STALL_DIR)/lef_damaged.lef
 	@echo "SELFTEST PASS the LEF comparison failed on a moved pin shape"
+
+# The new cells' placement on the final database, by the round's report
+# and limit (reports/eco_placement.txt at the round); the self-test moves
+# every new cell onto one point and requires the report to fail
+.PHONY: stall-check-placement stall-check-placement-selftest
+stall-check-placement:
+	PLACE_DB=$(STALL_DB) PLACE_CELLS=$(STALL_DIR)/reports/eco_cone_cells.txt \
+	  PLACE_REPORT=$(STALL_DIR)/reports/final_placement.txt PLACE_LIMIT=$(STALL_DENSITY_LIMIT) \
+	  $(OPENROAD) -no_init -no_splash -exit eco/placement_report_run.tcl
+
+stall-check-placement-selftest:
+	! PLACE_DB=$(STALL_DB) PLACE_CELLS=$(STALL_DIR)/reports/eco_cone_cells.txt PLACE_PLANT_CLUSTER=1 \
+	  PLACE_REPORT=$(STALL_DIR)/reports/final_placement_selftest.txt PLACE_LIMIT=$(STALL_DENSITY_LIMIT) \
+	  $(OPENROAD) -no_init -no_splash -exit eco/placement_report_run.tcl
+	@echo "SELFTEST PASS the placement report failed on the new cells moved onto one point"

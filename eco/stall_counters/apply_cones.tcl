@@ -211,10 +211,11 @@ foreach entry $eco_cells {
   lappend new_insts [$block findInst [lindex $entry 0]]
 }
 
-# A new register sits at the centre of the start registers of its own
-# module (the name up to its last dot), so that a flag is registered in the
-# queue that forms it and the counters sit with the register port. Gates
-# take the mean of the start pins and new neighbours on their nets.
+# Seeds: a new register starts at the centre of the start registers of its
+# own module (the name up to its last dot), so that a flag starts in the
+# queue that forms it and the counters with the register port; a gate at
+# the centre of the layout. Every new cell then moves to the weighted mean
+# of the start pins and new neighbours on its nets, a few rounds.
 proc is_register_inst {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -234,11 +235,11 @@ foreach inst [$block getInsts] {
 # router violations there after 64 iterations.
 set fixed_points [dict create]
 set neighbours   [dict create]
-set pinned       [dict create]
+set seeds        [dict create]
 foreach inst $new_insts {
   set name [$inst getName]
   if {[is_register_inst $inst] && [regexp {^(.*)\.[^.]+$} $name -> module] && [dict exists $module_points $module]} {
-    dict set pinned $name [point_centre [dict get $module_points $module]]
+    dict set seeds $name [point_centre [dict get $module_points $module]]
   }
   set points {}
   set others {}
@@ -284,14 +285,13 @@ proc weighted_centre {points} {
   }
   return [list [expr {$sum_x / $sum_w}] [expr {$sum_y / $sum_w}]]
 }
-utl::info FLW 324 "[dict size $pinned] new registers placed at the centre of their module's registers"
 
 set core [$block getCoreArea]
 set position [dict create]
 foreach inst $new_insts {
   set name [$inst getName]
-  if {[dict exists $pinned $name]} {
-    dict set position $name [dict get $pinned $name]
+  if {[dict exists $seeds $name]} {
+    dict set position $name [dict get $seeds $name]
   } else {
     dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
   }
@@ -299,9 +299,6 @@ foreach inst $new_insts {
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_insts {
     set name [$inst getName]
-    if {[dict exists $pinned $name]} {
-      continue
-    }
     set points [dict get $fixed_points $name]
     foreach entry [dict get $neighbours $name] {
       lassign $entry other weight
@@ -321,6 +318,34 @@ foreach inst $new_insts {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+utl::info FLW 324 "[llength $new_insts] new cells seeded from their nets ([dict size $seeds] registers from their module)"
+
+# A global placement of the new cells alone spreads them from their seeds
+# to a density near the block's own, with every start cell fixed. In r17
+# every new register of a module started on one point and 812 of 903 new
+# cells sat in one 20 um square, where the router kept 345 of its 586
+# violations and the counter carry missed setup by 55 ps. The placer
+# counts a fixed cell at the target density t, so new cells may fill
+# t * (1 - f) of a bin whose start cells fill f. On the trial placements
+# of r18 the densest 10 um bin that new cells fill read 0.79 at t = 0.62,
+# 0.72 at t = 0.3 and 0.67 at t = 0.2.
+set eco_gpl_density [stage_file ECO_GPL_DENSITY 0.20]
+set fixed_for_gpl {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed_for_gpl $inst
+  }
+}
+global_placement -skip_initial_place -density $eco_gpl_density
+foreach inst $fixed_for_gpl {
+  $inst setPlacementStatus PLACED
+}
+set gpl_position [dict create]
+foreach inst $new_insts {
+  dict set gpl_position [$inst getName] [inst_centre $inst]
+}
+utl::info FLW 327 "[llength $new_insts] new cells placed globally at density $eco_gpl_density with [llength $fixed_for_gpl] start cells fixed"
 
 # ============================================================================
 # Nearest copy of each start signal
@@ -818,6 +843,34 @@ foreach net [$block getNets] {
 }
 lappend ::eco_new_insts {*}$added_insts
 lappend ::eco_dirty_nets {*}$dirty
+
+# Displacement by the legalizer from the global placement
+set displaced 0.0
+set displaced_name ""
+dict for {name centre} $gpl_position {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  set distance [expr {(abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])) / double($dbu)}]
+  if {$distance > $displaced} {
+    set displaced $distance
+    set displaced_name $name
+  }
+}
+utl::info FLW 328 [format "largest move by legalization from the global placement: %.1f um (%s)" $displaced $displaced_name]
+
+# The new cells' placement is judged before any routing: a bin that holds
+# a new cell may be no denser than the limit (reports/eco_placement.txt)
+set eco_density_limit [stage_file ECO_DENSITY_LIMIT 0.75]
+set placement_failed [::eco_place::report $added_insts $::build_dir/reports/eco_placement.txt $eco_density_limit]
+set file [open $::build_dir/reports/eco_placement.txt a]
+puts $file [format "%-30s %.1f um (%s)" largest_legalization_move $displaced $displaced_name]
+close $file
+if {$placement_failed} {
+  utl::error FLW 329 "the new cells' placement fails its report (reports/eco_placement.txt)"
+}
 
 set report [open $::build_dir/reports/eco_cone_cells.txt w]
 puts $report "# added"

@@ -117,16 +117,18 @@
  
    logic                    request;
    logic                    access;
-@@ -59,6 +64,8 @@
+@@ -59,6 +64,10 @@
    logic [31:0]             rename_counter;
    logic [31:0]             retire_counter;
    logic [31:0]             hold_counter;
 +  logic [3:0]              stall_sampled;
 +  logic [3:0][31:0]        stall_counter;
++  logic [3:0][2:0]         stall_byte_full;
++  logic [3:0][3:0]         stall_carry;
    logic                    status_idle;
    logic [8:0]              status_free_count;
  
-@@ -106,6 +113,10 @@
+@@ -106,6 +115,10 @@
          WORD_SEQ_ROW:      read_value = {23'd0, seq_row};
          WORD_SEQ_DATA_LO:  read_value = seq_data_low;
          WORD_SEQ_DATA_HI:  read_value = seq_data_high;
@@ -137,7 +139,7 @@
          default:           read_value = '0;
        endcase
      end
-@@ -185,4 +196,24 @@
+@@ -185,4 +198,45 @@
      end
    end
  
@@ -150,13 +152,34 @@
 +    end
 +  end
 +
-+  // Stall counters, wrapping
++  // Stall counters, wrapping. Each counter counts in four bytes. A
++  // registered flag per lower byte holds (byte == 8'hFF), so the carry into
++  // a byte is the sampled flag ANDed with the flags below it, and no carry
++  // ripples through more than one byte in a cycle: the 32-bit ripple carry
++  // took ten levels of logic and missed setup at SS (run record r17). The
++  // count read is the same in every cycle.
++  always_comb begin
++    for (int e = 0; e < NUM_ENGINES; e++) begin
++      stall_carry[e][0] = stall_sampled[e];
++      for (int b = 1; b < 4; b++) begin
++        stall_carry[e][b] = stall_carry[e][b-1] & stall_byte_full[e][b-1];
++      end
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (core_rst) begin
-+      stall_counter <= '0;
++      stall_counter   <= '0;
++      stall_byte_full <= '0;
 +    end else begin
 +      for (int e = 0; e < NUM_ENGINES; e++) begin
-+        stall_counter[e] <= stall_counter[e] + stall_sampled[e];
++        for (int b = 0; b < 4; b++) begin
++          stall_counter[e][8*b +: 8] <= stall_counter[e][8*b +: 8] + {7'd0, stall_carry[e][b]};
++        end
++        for (int b = 0; b < 3; b++) begin
++          stall_byte_full[e][b] <= stall_carry[e][b] ? (stall_counter[e][8*b +: 8] == 8'hFE)
++                                                     : (stall_counter[e][8*b +: 8] == 8'hFF);
++        end
 +      end
 +    end
 +  end

@@ -507,10 +507,15 @@
  
      // Run bit stops the command port
      u_reg.write(CTRL, 32'h0);
-@@ -2219,6 +2505,15 @@ module shikoku_idu_tb;
+@@ -2219,6 +2505,20 @@ module shikoku_idu_tb;
        default:      bench_fail($sformatf("unknown test %s", test));
      endcase
  
++    // End of the test's own traffic, before the closing counter reads: the
++    // sign-off power window of the ECO level ends here, so that its
++    // activity is that of release 1.0's run and not diluted by the reads
++    $display("FIGURE power_window_end_ns %0.3f", $realtime);
++
 +    // Every stall counter against its bound at the end of every run
 +    begin
 +      logic [31:0] stalls [NUM_ENGINES];
