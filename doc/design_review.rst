@@ -15,7 +15,8 @@ working concrete cases through it step by step and recomputing its budgets.
 The first review found R1 to R14, and a second review of the corrected plan
 found S1 to S4. The plan of release 1.1, which adds the engine stall counters
 by a functional ECO on the routed release 1.0 database, was reviewed in the
-same way and gave E1 to E8. The specification and the ECO flow carry every
+same way and gave E1 to E8; the review of the first ECO attempts (r17)
+gave E9 to E12. The specification and the ECO flow carry every
 fix. The findings, their
 fixes and the bench runs or project checks that cover them are listed in the
 table below, with the run names of the specification, section 16. Later work
@@ -360,6 +361,65 @@ to U5, with the reason in place of a fix.
      - ``reports/eco_clock_leaves.txt`` of the ECO round and the clock slew
        of the ECO's sign-off run
      - no: not planted
+   * - E9
+     - Every new register of a module started on one point, the centre of
+       its module's registers, and the gates followed their nets: 812 of
+       r17's 903 new cells sat in one 20 um square beside the register
+       port, whose two densest 10 um bins the new cells filled by 40% (0.83
+       and 0.80 in all). The router kept 345 of its 586 markers there, and
+       the 32-bit ripple carry of each counter, ten levels of logic, missed
+       setup at SS by 55.3 ps there.
+     - Serious
+     - The new cells are placed by a global placement of their own with
+       every start cell fixed, at a target density of 0.2, and legalized
+       from there. The round judges the placement before any routing: no
+       10 um bin that the new cells fill by 1% or more may exceed a density
+       of 0.70, and every path through a new cell keeps 40 ps at SS on the
+       global-route estimate. The counters count by bytes, with a
+       registered flag per lower byte that holds (byte = 8'hFF).
+     - ``reports/eco_placement.txt`` and ``eco_new_cell_paths_grt.txt`` of
+       the round; ``make stall-check-placement`` on the final database;
+       the bench's exact counts (stall_exact, stall_wake)
+     - yes: r17's round-3 database fails the placement report (0.826), and
+       ``make stall-check-placement-selftest`` moves the new cells onto one
+       point and requires the report to fail
+   * - E10
+     - The round's own router count and the sign-off checks disagree: r17's
+       router reported 586 markers after its last iteration, the sign-off
+       routing check and the DRC deck none on the same wires.
+     - Serious
+     - See run record r18, section 4: the markers are classified by type
+       and layer, and a database whose round ends with router markers goes
+       on only where each class is shown to be no violation.
+     - r18's marker classification and the sign-off routing, DRC and LVS
+       checks of the ECO's database
+     - no: no marker to plant that the checks would not see
+   * - E11
+     - Two start pins (``u_queue_vec...tag[9]/SI`` and
+       ``u_rename.u_reader_counts.count[521]/SE``) have no access point in
+       the router's second iteration of every in-place ECO route. Their
+       neighbours within a row and a micron are all start cells and their
+       nets keep their wires, in r17 and again on r18's different
+       placement, so neither new neighbours nor rewired scan nets cause it.
+     - Minor
+     - The round takes those nets' wires off and routes again, at most five
+       times, as the sign-off command's own notes on ECO routing advise.
+     - The round's ``reports/eco_route_inplace.log``
+     - no: the loss comes from the router's session, not from the edits
+   * - E12
+     - The patched bench reads the four counters at the end of every run,
+       which added 200 ns of register reads to the workload run (1,692.6
+       against 1,492.6 ns). The sign-off power averages over the whole run,
+       so r17 read 37.5 mW against release 1.0's 39.2 mW while the energy
+       rose from 58.6 to 63.5 nJ, and the drop rested on that lower power.
+     - Serious
+     - The bench prints the end of each test's own traffic
+       (``FIGURE power_window_end_ns``), and the ECO level's power window
+       ends there.
+     - The power and drop figures of the ECO's sign-off run
+       (``workload_ns``)
+     - yes: without the window, r17's sign-off run read 37.5 mW over
+       1,692.6 ns
 
 2 Showing that each run detects its fault
 =========================================

@@ -362,6 +362,14 @@ read returns the counter value of the ``core_clk`` cycle in which the access
 is performed, as for the other counters. The counters wrap at 2^32, and
 their reset is given in the Shikoku-IDU interface, section 5.2.
 
+Each counter counts in four bytes. A registered flag for each of the lower
+three bytes holds whether that byte is 8'hFF, so the carry into a byte is the
+registered condition ANDed with the flags of the bytes below it, and no
+carry passes through more than one byte in a cycle. A 32-bit ripple carry
+took ten levels of logic and missed setup at SS in the first ECO attempts
+(run record r17). The flags are state derived from the count, and the value
+read is the plain 32-bit count in every cycle.
+
 At the ports, the credit of an operation is taken in its select cycle, two
 cycles before the operation appears on ``iss_E_valid``, and it returns in the
 cycle after the operation's completion is seen on ``cmp_E_valid``. Engine E is

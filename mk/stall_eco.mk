@@ -216,7 +216,8 @@ stall-own-checks: stall-check-floorplan stall-check-floorplan-selftest stall-che
                   stall-check-scan-selftest stall-check-xprop check-xprop-selftest stall-check-shares \
                   stall-check-fill check-fill-selftest stall-clock-report stall-check-views \
                   stall-check-views-selftest stall-check-queue-range stall-check-queue-range-selftest \
-                  stall-check-lef stall-check-lef-selftest stall-check-placement stall-check-placement-selftest
+                  stall-check-lef stall-check-lef-selftest stall-check-placement stall-check-placement-selftest \
+                  stall-recheck-selftest
 
 stall-check-floorplan:
 	FLOORPLAN_DB=$(STALL_DB) SCAN_CHAINS=$(STALL_CHAINS) BUILD_DIR=$(STALL_DIR) \
@@ -287,3 +288,24 @@ stall-check-placement-selftest:
 	  PLACE_REPORT=$(STALL_DIR)/reports/final_placement_selftest.txt PLACE_LIMIT=$(STALL_DENSITY_LIMIT) \
 	  $(OPENROAD) -no_init -no_splash -exit eco/placement_report_run.tcl
 	@echo "SELFTEST PASS the placement report failed on the new cells moved onto one point"
+
+# The round's fresh check of router markers (ECO_RECHECK=1, eco/marker_recheck.tcl)
+# must see a planted fault: one new cell moved a site onto its neighbour in
+# a 12 um box round it, against the same box unchanged
+STALL_RECHECK_DIR := $(STALL_DIR)/recheck_selftest
+.PHONY: stall-recheck-selftest
+stall-recheck-selftest:
+	rm -rf $(STALL_RECHECK_DIR) && mkdir -p $(STALL_RECHECK_DIR)
+	awk '$$1 == "new" && $$3 !~ /^(SDF|DFF|BUF)/ { printf "%.3f %.3f %.3f %.3f\n", $$4 - 6, $$5 - 6, $$4 + 6, $$5 + 6; print $$2 > "$(STALL_RECHECK_DIR)/plant_cell.txt"; exit }' \
+	  $(STALL_DIR)/reports/eco_cells.txt > $(STALL_RECHECK_DIR)/boxes.txt
+	test -s $(STALL_RECHECK_DIR)/plant_cell.txt
+	for mode in clean plant; do \
+	  plant=""; [ $$mode = plant ] && plant=$$(cat $(STALL_RECHECK_DIR)/plant_cell.txt); \
+	  BUILD_DIR=$(STALL_RECHECK_DIR) RECHECK_DB=$(STALL_DIR)/5_1_cones.odb RECHECK_BOXES=$(STALL_RECHECK_DIR)/boxes.txt \
+	    RECHECK_OUT=$(STALL_RECHECK_DIR)/$$mode.txt RECHECK_PLANT="$$plant" \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 eco/marker_recheck.tcl || exit 1; \
+	done
+	sort $(STALL_RECHECK_DIR)/clean.txt > $(STALL_RECHECK_DIR)/clean.sorted
+	sort $(STALL_RECHECK_DIR)/plant.txt > $(STALL_RECHECK_DIR)/plant.sorted
+	test -n "$$(comm -13 $(STALL_RECHECK_DIR)/clean.sorted $(STALL_RECHECK_DIR)/plant.sorted)"
+	@echo "SELFTEST PASS the fresh marker check found new markers round the moved cell $$(cat $(STALL_RECHECK_DIR)/plant_cell.txt)"
