@@ -45,6 +45,8 @@ r16   fb6adf3     ECO trial round        +16.1 [8]   0          +7.1 (FF)  0    
 r17   7807587+    ECO round 1, stopped   --          --         --         0         DRT    --         --
 r17   746974b     ECO round 2, stopped   --          --         --         0         1,247  --         --
 r17   90dd2a1     ECO round 3, finished  -55.3 [9]   -158 [9]   +5.4 [9]   0         586    86,077     10,783
+r18   3c978ba     ECO trials, glob. rte  --          --         --         0         --     --         --
+r18   d3e05ff     ECO round, finished    +16.0 [10]  0          +6.1 [10]  0         537    86,342     10,808
 ====  ==========  =====================  ==========  =========  ========== ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.
@@ -91,3 +93,10 @@ points (DRT-1231), rounds 2 and 3 on router markers left after 64
 iterations. Round 3 was finished by hand and signed off: the figures are the
 sign-off command's, whose own routing check found none of the router's 586
 markers. Cells are placed cells without fill.
+
+[10] r18 (``runs/r18_eco_spread.rst``): the new cells placed by a global
+placement of their own. Three trial placements stopped after the
+incremental global route; the round on the third ended with 537 router
+markers, none of which the sign-off routing check found. The figures are
+the sign-off command's on the development database (``make
+signoff-stall-eco`` at d3e05ff); cells are placed cells without fill.

@@ -139,7 +139,7 @@
          default:           read_value = '0;
        endcase
      end
-@@ -185,4 +198,45 @@
+@@ -185,4 +198,49 @@
      end
    end
  
@@ -158,27 +158,31 @@
 +  // ripples through more than one byte in a cycle: the 32-bit ripple carry
 +  // took ten levels of logic and missed setup at SS (run record r17). The
 +  // count read is the same in every cycle.
-+  always_comb begin
-+    for (int e = 0; e < NUM_ENGINES; e++) begin
-+      stall_carry[e][0] = stall_sampled[e];
-+      for (int b = 1; b < 4; b++) begin
-+        stall_carry[e][b] = stall_carry[e][b-1] & stall_byte_full[e][b-1];
++  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_stall
++    for (genvar b = 0; b < 4; b++) begin : g_byte
++      if (b == 0) begin : g_first
++        assign stall_carry[e][b] = stall_sampled[e];
++      end else begin : g_next
++        assign stall_carry[e][b] = stall_carry[e][b-1] & stall_byte_full[e][b-1];
 +      end
-+    end
-+  end
 +
-+  always_ff @(posedge clk) begin
-+    if (core_rst) begin
-+      stall_counter   <= '0;
-+      stall_byte_full <= '0;
-+    end else begin
-+      for (int e = 0; e < NUM_ENGINES; e++) begin
-+        for (int b = 0; b < 4; b++) begin
++      always_ff @(posedge clk) begin
++        if (core_rst) begin
++          stall_counter[e][8*b +: 8] <= '0;
++        end else begin
 +          stall_counter[e][8*b +: 8] <= stall_counter[e][8*b +: 8] + {7'd0, stall_carry[e][b]};
 +        end
-+        for (int b = 0; b < 3; b++) begin
-+          stall_byte_full[e][b] <= stall_carry[e][b] ? (stall_counter[e][8*b +: 8] == 8'hFE)
-+                                                     : (stall_counter[e][8*b +: 8] == 8'hFF);
++      end
++
++      if (b < 3) begin : g_full
++        always_ff @(posedge clk) begin
++          if (core_rst) begin
++            stall_byte_full[e][b] <= 1'b0;
++          end else if (stall_carry[e][b]) begin
++            stall_byte_full[e][b] <= (stall_counter[e][8*b +: 8] == 8'hFE);
++          end else begin
++            stall_byte_full[e][b] <= (stall_counter[e][8*b +: 8] == 8'hFF);
++          end
 +        end
 +      end
 +    end

@@ -4,14 +4,14 @@ Shikoku-IDU is the out-of-order tensor instruction dispatch unit of one inferenc
 
 ![Routed layout, run r15](runs/pictures/layout_small.png)
 
-Release 1.0 is signed off. Release 1.1, which adds four engine stall counters to the register map by a functional ECO on the routed release 1.0 database, is **not signed off**: its best database misses setup at SS by 55.3 ps on four counter endpoints, and the ECO round's own route stops on router markers, so `make signoff` stops at the ECO level (section 1.2, `runs/r17_stall_counter_eco.rst`, `signoff/pending`).
+Release 1.0 is signed off. Release 1.1, which adds four engine stall counters to the register map by a functional ECO on the routed release 1.0 database, is **not signed off** yet: the ECO database of r18 (new cells spread by a placement of their own, counters counting by bytes) passed every check of the sign-off command at 3c978ba but the record, which needs a `make signoff SIGNOFF_ARGS=--record` run, and a pending row that nothing failed under any more (section 1.2, `runs/r18_eco_spread.rst`). The counter RTL then took its generate form, since the four-state check's Icarus compile refused the loop form, and the release run rebuilds the ECO level from it.
 
 The releases are listed below with the commit and the run that signed each off. The git tags do not reach the landed repository, so this table is the record.
 
 | Release | Commit | Signed off by | Verdict |
 |---|---|---|---|
 | 1.0 | 816eb90 (tag `v1.0`) | r15, `make signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty build at 7e4595c, and `signoff run signoff/shikoku_idu.toml --release` at 816eb90 | SIGNOFF PASS, 29 checks |
-| 1.1 | none | r17 round 3, best database, `signoff run signoff/shikoku_idu_stall.toml` at 90dd2a1 | SIGNOFF FAIL on `slack` (setup -55.3 ps) and `record`; not released |
+| 1.1 | none | r18 development run: the round of `make stall-eco THREADS=12` at 3c978ba, whose router markers stopped it under that commit's rule, taken on under d3e05ff's rule, then `make signoff-stall-eco THREADS=8` at d3e05ff | SIGNOFF FAIL: 27 checks passed; `slack` failed only on a pending row with nothing under it, and `record` is open; not released |
 
 Release 1.0 was rebuilt from an empty build folder at 5662a2a with `make signoff THREADS=12` in this work, and its sign-off run again gave SIGNOFF PASS (28 checks; the lock check has no locked copy to compare in that folder) with r15's figures (setup +16.1 ps, hold +4.5 ps, 74,455 cells after synthesis). That build is the start database of r17.
 
@@ -48,27 +48,24 @@ The exit criteria are met on r15:
 
 ### 1.2 Release 1.1, stall counters
 
-Release 1.1 is built by `make stall-eco` in `build/shikoku_idu_stall` and signed off by `make signoff-stall-eco` with `signoff/shikoku_idu_stall.toml`, which includes the locked limits unchanged. The RTL and bench changes are patches in `eco/stall_counters/`, applied by make to a copy of the frozen sources. The table gives the best database, r17's third round taken through the finish stage by hand, against release 1.0 (r15). Figures are the sign-off command's unless named otherwise.
+Release 1.1 is built by `make stall-eco` in `build/shikoku_idu_stall` and signed off by `make signoff-stall-eco` with `signoff/shikoku_idu_stall.toml`, which includes the locked limits unchanged. The RTL and bench changes are patches in `eco/stall_counters/`, applied by make to a copy of the frozen sources. The table gives r18's development database (the release table's row for 1.1) against release 1.0 (r15) and r17's best database. Figures are the sign-off command's unless named otherwise.
 
-| Target | Limit | Release 1.0 (r15) | Release 1.1 (r17, round 3, 90dd2a1) |
-|---|---|---|---|
-| core_clk setup at SS | no negative slack | +16.1 ps | **-55.3 ps**, 4 of 18,481 endpoints (stall_counter[96] to [126]) |
-| Hold at SS, TT and FF | no negative slack | +4.5 ps | +5.4 ps |
-| Clock slew at TT | at most 60 ps | 44.7 ps | 45.0 ps |
-| Skew and insertion at SS | 80 and 350 ps | 62.1 and 223.5 ps | 62.1 and 223.5 ps (`stall-clock-report`) |
-| Static IR drop | at most 2% | 1.90% (13.3 mV) | 1.89% (13.2 mV), 37.5 mW |
-| Outline, pins, pin order | unchanged | | unchanged (frozen check) |
-| Placement and clock tree of the start | unchanged but for the listed exceptions | | 0 cells moved; 226 removed and 8 leaf buffers and 136 sinks added, listed |
-| Cells added | at most 1,300 (goal) | | 903 |
-| Nets routed again | | | 1,796 |
-| Equivalence with the patched netlist | | | passed, 6 of 6 |
-| Routing and DRC | no marker | 0 | 0 in the sign-off checks; 586 in the ECO round's own router count |
-| Stream, latency | 520 and 10 cycles | 507, 8 | 507, 8 at 12, 16 and 32 entries (`stall-check-queue-range`) |
-| Bench, coverage, mutants | | pass | pass; mutants 28 of 30 and 20 of 20, 29 of 30 and 18 of 20 with seed 2 |
+| Target | Limit | Release 1.0 (r15) | r17, round 3 (90dd2a1) | r18 (d3e05ff) |
+|---|---|---|---|---|
+| core_clk setup at SS | no negative slack | +16.1 ps | -55.3 ps, 4 counter endpoints | +16.0 ps (a start path; counters not among the worst) |
+| Hold at SS, TT and FF | no negative slack | +4.5 ps | +5.4 ps | +6.1 ps |
+| Power, workload window | | 39.25 mW, 58.6 nJ over 1,492.6 ns | 37.5 mW, 63.5 nJ over 1,692.6 ns | 39.66 mW, 58.9 nJ over 1,483.9 ns |
+| Static IR drop | at most 2% | 1.90% (13.3 mV) | 1.89% (13.2 mV) | 1.90% (13.3 mV) |
+| Cells added, removed, moved | at most 1,300 added (goal), none moved | | 903, 226, 0 | 1,167, 225, 0 |
+| Nets routed again | | | 1,796 | 2,248 |
+| Router markers at the round's end, sign-off routing check | no marker at sign-off | 0, 0 | 586, 0 | 537, 0 |
+| DRC, LVS, equivalence, frozen | pass | pass | pass | pass |
+| Own checks on the final database | pass | pass | three run | all pass but four-state, whose Icarus compile refused the counters' loop form; the generate form passes it on the patched sources. Passed: floorplan, scan shift through nine chains, shares, fill bus at SS and FF, clock report, views and read-back, queue range, LEF against release 1.0, placement report, and the self-tests |
+| Stream, latency | 520 and 10 cycles | 507, 8 | 507, 8 | 507, 8 at 12, 16 and 32 entries |
 
-The ECO compares the frozen and the patched netlists by simulation on random values, because synthesis renumbers gates across the flattened design: 136 registers are new and the 32 `read_data` registers change. Their cones are copied into the database with every start cell locked, the new registers join the nearest core_clk chains and eight new leaves of the register tree, and the changed nets are routed on the whole block in one session (`eco/eco_round.tcl`, `ECO_ROUTE=inplace`). The trial round of r16 found why the earlier incremental routes of r10 and r12 failed: both extracted the database before routing it again, which drops every router patch. The review rows E1 to E8 in `doc/design_review.rst` list the release 1.1 plan's findings and their coverage.
+The ECO compares the frozen and the patched netlists by simulation on random values, because synthesis renumbers gates across the flattened design: 148 registers are new and the 32 `read_data` registers change. Their cones are copied into the database with every start cell locked; the new cells are placed by a global placement of their own with the start cells fixed, at a target density of 0.2, and judged before routing (densest 10 um bin that new cells fill 0.67 against a limit of 0.70; worst path through a new cell +261.8 ps on the global-route estimate against a margin of 40 ps). The new registers join the nearest core_clk chains and eight new leaves of the register tree, and the changed nets are routed on the whole block in one session (`eco/eco_round.tcl`, `ECO_ROUTE=inplace`). The router's own count ends with markers that the sign-off routing check, the DRC deck and LVS do not find; the round classifies them and leaves the decision to those checks (`runs/r18_eco_spread.rst`, section 4). Each stall counter counts in bytes with a registered flag per lower byte, since r17's 32-bit ripple carry took ten levels of logic, 1,023 ps of cell delay against 40 ps of wire. The power and drop of the ECO level rest on the workload run up to the end of its own traffic, since the closing counter reads of the patched bench had diluted r17's figure. The review rows E1 to E12 in `doc/design_review.rst` list the release 1.1 findings and their coverage.
 
-What is open for release 1.1: the new cells gather beside the register port (812 of 903 in a 20 um square), where the router keeps markers and the counter carries miss setup; the next round should spread them and then run the threshold-swap stage. The views, the LEF comparison with release 1.0 and the fill-bus, shares, four-state and queue-range own checks have not been run on an ECO database, and `runs/signoff.csv` has no row for the ECO level.
+What is open for release 1.1: the release run itself (`make signoff SIGNOFF_ARGS=--record` from an empty build, the records and the `--release` runs), with the counters in their generate form.
 
 ## 2 RTL freeze
 
@@ -84,7 +81,7 @@ The tree stage regroups clock leaves by position (`runs/r14_clock_leaves.rst`). 
 
 Open:
 
-- Release 1.1 is not signed off (section 1.2 and `signoff/pending`).
+- Release 1.1 is not signed off (section 1.2).
 - The design is about 74,500 cells after synthesis against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
 
 ## 4 Test
