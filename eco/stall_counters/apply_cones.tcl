@@ -863,7 +863,7 @@ utl::info FLW 328 [format "largest move by legalization from the global placemen
 
 # The new cells' placement is judged before any routing: a bin that holds
 # a new cell may be no denser than the limit (reports/eco_placement.txt)
-set eco_density_limit [stage_file ECO_DENSITY_LIMIT 0.75]
+set eco_density_limit [stage_file ECO_DENSITY_LIMIT 0.70]
 set placement_failed [::eco_place::report $added_insts $::build_dir/reports/eco_placement.txt $eco_density_limit]
 set file [open $::build_dir/reports/eco_placement.txt a]
 puts $file [format "%-30s %.1f um (%s)" largest_legalization_move $displaced $displaced_name]
