@@ -326,7 +326,9 @@ to U5, with the reason in place of a fix.
        trial patch first (``runs/r16_eco_trial_round.rst``).
      - r16 (trial round in a window: no router marker, three corner-spacing
        markers at sign-off); r17 (three rounds on the stall patch, each
-       stopped on router markers; open, see ``signoff/pending``)
+       stopped on router markers); r18 (the round on the spread placement,
+       whose router markers the sign-off routing, DRC and LVS checks do not
+       find)
      - yes: the in-place detailed route of the trial's nets built its first
        iteration over the whole die and was stopped (r16, first attempt)
    * - E5
@@ -388,12 +390,16 @@ to U5, with the reason in place of a fix.
        router reported 586 markers after its last iteration, the sign-off
        routing check and the DRC deck none on the same wires.
      - Serious
-     - See run record r18, section 4: the markers are classified by type
-       and layer, and a database whose round ends with router markers goes
-       on only where each class is shown to be no violation.
-     - r18's marker classification and the sign-off routing, DRC and LVS
-       checks of the ECO's database
-     - no: no marker to plant that the checks would not see
+     - The round classifies the markers by type and layer and goes on; the
+       sign-off routing, DRC and LVS checks of the finished database decide
+       (run record r18, section 4). ``ECO_RECHECK=1`` runs the router's
+       checker afresh in every square that holds a marker, on the result
+       and on the start, and stops on a marker that the start does not
+       hold.
+     - ``reports/eco_marker_classes.txt`` of the round; the sign-off
+       routing, DRC and LVS checks of the ECO's database
+     - yes: the fresh check finds new markers round one new cell moved by a
+       site (``make stall-recheck-selftest``)
    * - E11
      - Two start pins (``u_queue_vec...tag[9]/SI`` and
        ``u_rename.u_reader_counts.count[521]/SE``) have no access point in

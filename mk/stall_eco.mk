@@ -309,3 +309,11 @@ stall-recheck-selftest:
 	sort $(STALL_RECHECK_DIR)/plant.txt > $(STALL_RECHECK_DIR)/plant.sorted
 	test -n "$$(comm -13 $(STALL_RECHECK_DIR)/clean.sorted $(STALL_RECHECK_DIR)/plant.sorted)"
 	@echo "SELFTEST PASS the fresh marker check found new markers round the moved cell $$(cat $(STALL_RECHECK_DIR)/plant_cell.txt)"
+
+# Worst setup path at SS into the stall counters on the final database:
+# levels, cell and wire delay (a report, not a check)
+.PHONY: stall-counter-path
+stall-counter-path:
+	BUILD_DIR=$(STALL_DIR) PATH_DB=$(STALL_DB) PATH_SPEF=$(STALL_DIR)/6_final.spef \
+	  PATH_TO='u_regport.u_core.stall_counter*/D' PATH_REPORT=$(STALL_DIR)/reports/counter_path.txt \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/path_breakdown.tcl
