@@ -47,6 +47,7 @@ r17   746974b     ECO round 2, stopped   --          --         --         0    
 r17   90dd2a1     ECO round 3, finished  -55.3 [9]   -158 [9]   +5.4 [9]   0         586    86,077     10,783
 r18   3c978ba     ECO trials, glob. rte  --          --         --         0         --     --         --
 r18   d3e05ff     ECO round, finished    +16.0 [10]  0          +6.1 [10]  0         537    86,342     10,808
+r18   b8e1892     ECO release run        +16.0 [10]  0          +8.6 [10]  0         541    86,333     10,807
 ====  ==========  =====================  ==========  =========  ========== ========  =====  =========  ===========
 
 The synthesis slack of r01 is the floorplan stage's estimate without wires.
@@ -99,4 +100,6 @@ placement of their own. Three trial placements stopped after the
 incremental global route; the round on the third ended with 537 router
 markers, none of which the sign-off routing check found. The figures are
 the sign-off command's on the development database (``make
-signoff-stall-eco`` at d3e05ff); cells are placed cells without fill.
+signoff-stall-eco`` at d3e05ff) and on the release run (``make signoff`` at
+b8e1892, SIGNOFF PASS at both levels); cells are placed cells without
+fill.

@@ -248,7 +248,61 @@ against 75,074, so the release run builds the ECO level again from it.
 .. figure:: pictures/r18_route.png
    :width: 600
 
-   r18's development database after the finish stage, new cells ringed:
+   r18's release database after the finish stage, new cells ringed:
    the counters and read multiplexer spread over x 120 to 170 um, y 100 to
    150 um beside the register port; the other rings are the queue flags,
    leaf buffers and hold buffers.
+
+7 Release run
+=============
+
+A clean clone at d3e05ff with an empty build folder built release 1.0 to
+its GDS and views (``make finish views THREADS=12``), with r15's figures
+(setup +16.1 ps at SS, hold +7.1 ps in the stage session). The clone was
+then brought to b8e1892, whose changes touch no input of release 1.0's
+stages, and ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` ran there: release
+1.0's sign-off (SIGNOFF PASS, 27 checks, ``runs/signoff.csv`` unchanged),
+then the ECO level from its synthesis with the counters' generate form.
+
+.. code-block:: text
+
+   889 cells added by the netlist difference (148 registers, 741 gates)
+   1158 instances added, 225 removed, 1882 nets to route again
+   densest new-cell bin 0.662 (limit 0.70); worst path through a new cell
+     on the global-route estimate +297.9 ps (margin 40 ps); no overflow
+   router: 2778, 606, DRT-1231 on the same two pins, restart: 3337, 1152,
+     1042, 599, 541, and 541 from iteration 4 to 64 (2,834 s, 34.7 GB)
+   threshold swaps: after the ECO setup 16.0 ps at SS, hold 6.1 ps
+   SIGNOFF PASS shikoku_idu_stall: 28 passed; not applicable: lock,
+     antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.016007 hold_slack_ns=0.008586 power_mw=39.656
+     workload_ns=1483.87 ir_drop_pct=1.8999 clock_slew_ps=44.9
+     cells_added=1158 cells_removed=225 cells_moved=0 nets_rerouted=2247
+     router_violations=0
+
+Every own check of the ECO level passed on its final database, with its
+self-test: floorplan, scan shift through all nine chains, four-state,
+shares (hold buffers 4.05%, SLVT 12.26%), fill bus at SS and FF, clock
+report (62.1 ps skew and 223.5 ps insertion at SS, 58.8 and 160.0 ps at FF),
+views and read-back (setup 16.0 ps at SS, hold 8.6 ps at FF), queue range,
+LEF comparison with release 1.0 and the placement report. The worst counter
+path now starts at the core reset's register and runs through its buffer
+tree into two new gates, +324.2 ps (``make stall-counter-path``: ten levels
+with the buffers, 620.5 ps of cells, 100.8 ps of wire).
+
+The records were committed at 97a8ac7, and ``signoff run CONFIG --release``
+there gave SIGNOFF PASS for both levels: ``shikoku_idu`` 28 checks,
+``shikoku_idu_stall`` 29 checks. The picture above is the release run's
+database.
+
+=========================  ============  ==================  ==================
+Figure                     r15 (v1.0)    r17, attempt 3      r18 release
+=========================  ============  ==================  ==================
+Setup at SS                +16.1 ps      -55.3 ps            +16.0 ps
+Hold (worst corner)        +4.5 ps       +5.4 ps             +8.6 ps
+Power                      39.25 mW      37.53 mW            39.66 mW
+Static drop                1.90%         1.89%               1.90% (13.3 mV)
+Cells added, removed       --            903, 226            1,158, 225
+Nets routed again          --            1,796               2,247
+Router markers, sign-off   0             586, 0              541, 0
+=========================  ============  ==================  ==================

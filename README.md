@@ -4,16 +4,16 @@ Shikoku-IDU is the out-of-order tensor instruction dispatch unit of one inferenc
 
 ![Routed layout, run r15](runs/pictures/layout_small.png)
 
-Release 1.0 is signed off. Release 1.1, which adds four engine stall counters to the register map by a functional ECO on the routed release 1.0 database, is **not signed off** yet: the ECO database of r18 (new cells spread by a placement of their own, counters counting by bytes) passed every check of the sign-off command at 3c978ba but the record, which needs a `make signoff SIGNOFF_ARGS=--record` run, and a pending row that nothing failed under any more (section 1.2, `runs/r18_eco_spread.rst`). The counter RTL then took its generate form, since the four-state check's Icarus compile refused the loop form, and the release run rebuilds the ECO level from it.
+Release 1.0 and release 1.1 are signed off. Release 1.1 adds four engine stall counters to the register map by a functional ECO on the routed release 1.0 database: the new cells are placed by a global placement of their own beside the fixed start cells, the counters count by bytes, and one `make signoff` signs off both levels (section 1.2, `runs/r18_eco_spread.rst`).
 
 The releases are listed below with the commit and the run that signed each off. The git tags do not reach the landed repository, so this table is the record.
 
 | Release | Commit | Signed off by | Verdict |
 |---|---|---|---|
 | 1.0 | 816eb90 (tag `v1.0`) | r15, `make signoff THREADS=12 SIGNOFF_ARGS=--record` from an empty build at 7e4595c, and `signoff run signoff/shikoku_idu.toml --release` at 816eb90 | SIGNOFF PASS, 29 checks |
-| 1.1 | none | r18 development run: the round of `make stall-eco THREADS=12` at 3c978ba, whose router markers stopped it under that commit's rule, taken on under d3e05ff's rule, then `make signoff-stall-eco THREADS=8` at d3e05ff | SIGNOFF FAIL: 27 checks passed; `slack` failed only on a pending row with nothing under it, and `record` is open; not released |
+| 1.1 | 97a8ac7 (tag `v1.1`) | r18, `make signoff THREADS=12 SIGNOFF_ARGS=--record` at b8e1892 on a clean clone whose build folder started empty at d3e05ff (`make finish views THREADS=12` built release 1.0's stages there, whose inputs did not change after), and `signoff run signoff/shikoku_idu_stall.toml --release` at 97a8ac7 | SIGNOFF PASS, 29 checks |
 
-Release 1.0 was rebuilt from an empty build folder at 5662a2a with `make signoff THREADS=12` in this work, and its sign-off run again gave SIGNOFF PASS (28 checks; the lock check has no locked copy to compare in that folder) with r15's figures (setup +16.1 ps, hold +4.5 ps, 74,455 cells after synthesis). That build is the start database of r17.
+Release 1.0 was rebuilt from empty build folders twice in this work, at 5662a2a and in r18's release run, and both sign-off runs gave SIGNOFF PASS with r15's figures (setup +16.1 ps, hold +4.5 ps, 74,455 cells after synthesis; `runs/signoff.csv` unchanged); the lock check has no locked copy to compare in those folders. `signoff run signoff/shikoku_idu.toml --release` at 97a8ac7 on that build gave SIGNOFF PASS for release 1.0 again (28 checks).
 
 ## 1 Targets and results
 
@@ -48,24 +48,27 @@ The exit criteria are met on r15:
 
 ### 1.2 Release 1.1, stall counters
 
-Release 1.1 is built by `make stall-eco` in `build/shikoku_idu_stall` and signed off by `make signoff-stall-eco` with `signoff/shikoku_idu_stall.toml`, which includes the locked limits unchanged. The RTL and bench changes are patches in `eco/stall_counters/`, applied by make to a copy of the frozen sources. The table gives r18's development database (the release table's row for 1.1) against release 1.0 (r15) and r17's best database. Figures are the sign-off command's unless named otherwise.
+Release 1.1 is built by `make stall-eco` in `build/shikoku_idu_stall` and signed off by `make signoff-stall-eco` with `signoff/shikoku_idu_stall.toml`, which includes the locked limits unchanged; `make signoff` runs both levels. The RTL and bench changes are patches in `eco/stall_counters/`, applied by make to a copy of the frozen sources. The table gives r18's release run (b8e1892, records at 97a8ac7) against release 1.0 (r15) and r17's best database. Figures are the sign-off command's unless named otherwise.
 
-| Target | Limit | Release 1.0 (r15) | r17, round 3 (90dd2a1) | r18 (d3e05ff) |
+| Target | Limit | Release 1.0 (r15) | r17, round 3 (90dd2a1) | Release 1.1 (r18) |
 |---|---|---|---|---|
-| core_clk setup at SS | no negative slack | +16.1 ps | -55.3 ps, 4 counter endpoints | +16.0 ps (a start path; counters not among the worst) |
-| Hold at SS, TT and FF | no negative slack | +4.5 ps | +5.4 ps | +6.1 ps |
-| Power, workload window | | 39.25 mW, 58.6 nJ over 1,492.6 ns | 37.5 mW, 63.5 nJ over 1,692.6 ns | 39.66 mW, 58.9 nJ over 1,483.9 ns |
+| core_clk setup at SS | no negative slack | +16.1 ps | -55.3 ps, 4 counter endpoints | +16.0 ps (a start path); counters +324.2 ps (`make stall-counter-path`) |
+| Hold at SS, TT and FF, func and shift | no negative slack | +4.5 ps | +5.4 ps | +8.6 ps |
+| Clock skew and insertion, flops and macro pins | 80 and 350 ps | 62.1, 223.5 ps at SS | 62.1, 223.5 ps | 62.1, 223.5 ps at SS; 58.8, 160.0 ps at FF (`stall-clock-report`) |
+| Clock slew at TT | at most 60 ps | 44.7 ps | 45.0 ps | 44.9 ps |
+| Hold buffers, SLVT cells | 10% of cell area, 32% of cells | 3.95%, 12.31% | | 4.05%, 12.26% (`stall-check-shares`) |
+| Power, workload window | | 39.25 mW, 58.6 nJ over 1,492.6 ns | 37.5 mW, 63.5 nJ over 1,692.6 ns | 39.66 mW, 58.8 nJ over 1,483.9 ns |
 | Static IR drop | at most 2% | 1.90% (13.3 mV) | 1.89% (13.2 mV) | 1.90% (13.3 mV) |
-| Cells added, removed, moved | at most 1,300 added (goal), none moved | | 903, 226, 0 | 1,167, 225, 0 |
-| Nets routed again | | | 1,796 | 2,248 |
-| Router markers at the round's end, sign-off routing check | no marker at sign-off | 0, 0 | 586, 0 | 537, 0 |
+| Outline, pins, pin order | unchanged | | unchanged | unchanged (frozen check; LEF against release 1.0: 1,280 pins, none changed) |
+| Cells added, removed, moved | at most 1,300 added (goal), none moved | | 903, 226, 0 | 1,158, 225, 0 |
+| Nets routed again | | | 1,796 | 2,247 |
+| Router markers at the round's end; sign-off routing check | no marker at sign-off | 0; 0 | 586; 0 | 541; 0 |
 | DRC, LVS, equivalence, frozen | pass | pass | pass | pass |
-| Own checks on the final database | pass | pass | three run | all pass but four-state, whose Icarus compile refused the counters' loop form; the generate form passes it on the patched sources. Passed: floorplan, scan shift through nine chains, shares, fill bus at SS and FF, clock report, views and read-back, queue range, LEF against release 1.0, placement report, and the self-tests |
+| Own checks on the final database | pass | pass | three run | all pass with their self-tests: floorplan, scan shift through nine chains, four-state, shares, fill bus at SS and FF, clock report, views and read-back (setup 16.0 ps at SS, hold 8.6 ps at FF), queue range, LEF comparison, placement report (densest new-cell bin 0.662) |
 | Stream, latency | 520 and 10 cycles | 507, 8 | 507, 8 | 507, 8 at 12, 16 and 32 entries |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | | | 99.7% of lines, 99.0% of branches; 28 of 30 and 20 of 20 |
 
-The ECO compares the frozen and the patched netlists by simulation on random values, because synthesis renumbers gates across the flattened design: 148 registers are new and the 32 `read_data` registers change. Their cones are copied into the database with every start cell locked; the new cells are placed by a global placement of their own with the start cells fixed, at a target density of 0.2, and judged before routing (densest 10 um bin that new cells fill 0.67 against a limit of 0.70; worst path through a new cell +261.8 ps on the global-route estimate against a margin of 40 ps). The new registers join the nearest core_clk chains and eight new leaves of the register tree, and the changed nets are routed on the whole block in one session (`eco/eco_round.tcl`, `ECO_ROUTE=inplace`). The router's own count ends with markers that the sign-off routing check, the DRC deck and LVS do not find; the round classifies them and leaves the decision to those checks (`runs/r18_eco_spread.rst`, section 4). Each stall counter counts in bytes with a registered flag per lower byte, since r17's 32-bit ripple carry took ten levels of logic, 1,023 ps of cell delay against 40 ps of wire. The power and drop of the ECO level rest on the workload run up to the end of its own traffic, since the closing counter reads of the patched bench had diluted r17's figure. The review rows E1 to E12 in `doc/design_review.rst` list the release 1.1 findings and their coverage.
-
-What is open for release 1.1: the release run itself (`make signoff SIGNOFF_ARGS=--record` from an empty build, the records and the `--release` runs), with the counters in their generate form.
+The ECO compares the frozen and the patched netlists by simulation on random values, because synthesis renumbers gates across the flattened design: 148 registers are new and the 32 `read_data` registers change. Their cones are copied into the database with every start cell locked; the new cells are placed by a global placement of their own with the start cells fixed, at a target density of 0.2, and judged before routing (densest 10 um bin that new cells fill 0.662 against a limit of 0.70; worst path through a new cell +297.9 ps on the global-route estimate against a margin of 40 ps). The new registers join the nearest core_clk chains and eight new leaves of the register tree, and the changed nets are routed on the whole block in one session (`eco/eco_round.tcl`, `ECO_ROUTE=inplace`, 2,834 s and 34.7 GB at 12 threads). The router's own count ends with markers (541) that the sign-off routing check, the DRC deck and LVS do not find; the round classifies them and leaves the decision to those checks (`runs/r18_eco_spread.rst`, section 4). Each stall counter counts in bytes with a registered flag per lower byte, since r17's 32-bit ripple carry took ten levels of logic, 1,023 ps of cell delay against 40 ps of wire. The power and drop of the ECO level rest on the workload run up to the end of its own traffic, since the closing counter reads of the patched bench had diluted r17's figure; the counters do not count in that run (no operation waits ready without a credit there), and their flops are clocked in every cycle of it. The review rows E1 to E12 in `doc/design_review.rst` list the release 1.1 findings and their coverage.
 
 ## 2 RTL freeze
 
@@ -81,7 +84,8 @@ The tree stage regroups clock leaves by position (`runs/r14_clock_leaves.rst`). 
 
 Open:
 
-- Release 1.1 is not signed off (section 1.2).
+- The ECO round's router ends with markers that the sign-off routing check does not find (541 in r18); the difference between the two checks is classified but not fully explained (`runs/r18_eco_spread.rst`, section 4), and two start pins lose their access points in every in-place ECO route, which the round answers by routing their nets again (review row E11).
+- The ECO level's power window holds no stall count, since no operation of the workload run waits ready without a credit.
 - The design is about 74,500 cells after synthesis against the 50,000 planned, mostly in the rename unit's reader counts and region state (runs r01 and r02).
 
 ## 4 Test
@@ -90,9 +94,9 @@ The test command is the one that CI runs:
 
     make ci
 
-CI on a clean clone of 90dd2a1 with an empty HOME passed (8 passed, 0 failed) in about 6 minutes with four threads. It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test, and for release 1.1 the patched copy of the sources with its bench, coverage and mutants (`signoff run signoff/shikoku_idu_stall.toml --only lock,design,bench,mutants,coverage`). It ends with a line giving the number of steps passed and failed. `.ci/run` installs any missing plain tool and then runs the same command.
+CI on a clean clone of fd4ca54 with an empty HOME passed (8 passed, 0 failed) in about 15 minutes with four threads, beside a detailed route. It runs `signoff` on the design, the testbench, its coverage and its mutants, the flow through placement with its failure checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply), the early constraint and tap checks on the placed database, and the floorplan check with its self-test, and for release 1.1 the patched copy of the sources with its bench, coverage and mutants (`signoff run signoff/shikoku_idu_stall.toml --only lock,design,bench,mutants,coverage`). It ends with a line giving the number of steps passed and failed. `.ci/run` installs any missing plain tool and then runs the same command.
 
-`make signoff` signs off release 1.0 and then release 1.1 (`make signoff-stall-eco`, with the ECO level's own checks as `stall-own-checks`); at present it stops at the ECO round (section 1.2). For release 1.0 it rebuilds the design to GDS, runs the ECO stage, writes the hand-off views (`make views`: GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC, each read back by `make check-views`) and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r15 it took 82 minutes to the GDS with 12 threads (detailed route 2,740 s) and 20 minutes more for the views and the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
+`make signoff` signs off release 1.0 and then release 1.1 (`make signoff-stall-eco`, with the ECO level's own checks as `stall-own-checks`). r18's release run took 96 minutes from the release 1.0 GDS to the end of both sign-off runs with 12 threads, 47 of them in the ECO round. For release 1.0 it rebuilds the design to GDS, runs the ECO stage, writes the hand-off views (`make views`: GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDC, each read back by `make check-views`) and runs the whole `signoff run signoff/shikoku_idu.toml`, with every own check on the final database beside it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On r15 it took 82 minutes to the GDS with 12 threads (detailed route 2,740 s) and 20 minutes more for the views and the sign-off run. `make power-sources` writes the drop analysis's feed points into the sign-off configuration from the floorplan's M9 straps, and `make signoff` runs it first.
 
 Every stage and every hand-off view is rebuilt by content, not by file date. Beside its checkpoint each stage keeps a sum file (`build/shikoku_idu/stamps/3_place.sum`, and `views/stamps/` for the views) with the SHA-256 of every file it reads, the upstream checkpoint and the kit views included, and the environment settings it takes, such as `ECO_ROUNDS`. `scripts/stage_sum.py` rewrites a sum only when a checksum differs and stops the build when an input is missing. A fresh checkout or a build folder restored from a cache therefore starts no stage, and a checkpoint rebuilt with the same content starts none below it. `make -n` shows what would run. Because a dry run cannot know a checkpoint before it is rebuilt, it lists a stage below one that will run only when the stage's own inputs have changed. Note that the dry run writes the new sums of the stages it lists, so those stages stay due for the next build even if the edit is undone.
 
