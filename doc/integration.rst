@@ -36,7 +36,8 @@ Clock         Functional  Shift      Pin x (um)  Source
 The command processor, the engines and both fill-bus neighbours run on
 ``core_clk``, so the fill bus stays ratio-locked to the HBM. In scan shift
 both clocks run at 10 ns and ``scan_en`` is 1. In functional mode
-``scan_en`` is held at 0.
+``scan_en`` is held at 0. ``reg_clk`` may stop between register accesses
+while ``reg_rst_n`` is high.
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers. The chip's clock tree therefore treats each clock pin as a
@@ -80,9 +81,9 @@ clock, and leaving reset takes the same delay.
 Every flop is reset synchronously, so the clocks must run while a reset pin is
 low. ``core_rst_n`` needs ``core_clk``. ``reg_rst_n`` needs both clocks,
 because it also resets the core side of the register port through a
-``core_clk`` synchronizer. The testbench holds ``core_rst_n`` low for at least 12
-``core_clk`` cycles and ``reg_rst_n`` for at least 5 ``reg_clk`` cycles, and
-shorter pulses are not verified.
+``core_clk`` synchronizer. ``reg_rst_n`` must be held low for at least 5
+``reg_clk`` cycles. The testbench holds ``core_rst_n`` low for at least 12
+``core_clk`` cycles, and shorter core resets are not verified.
 
 ``core_rst_n`` is the reset of the whole core. The four engines, the load DMA
 and the scratchpad are reset with it, because the block assumes that no
@@ -99,9 +100,12 @@ performed once the core leaves reset. After the reset ``CTRL.run`` is 1, so
 A register reset alone returns the handshake to idle with ``reg_ack`` low,
 ignores requests while it lasts and resets ``SEQ_ROW``, ``SEQ_DATA_LO``,
 ``SEQ_DATA_HI`` and the read-data holding register. An access in progress
-may have been performed once or not at all. Command, issue, completion and
-fill traffic continue unaffected. The full tables are in the Shikoku-IDU
-specification, section 9, and the Shikoku-IDU interface, section 6.
+may have been performed once or not at all. ``reg_rst_n`` also resets the
+controller's side of the handshake. The controller drops ``reg_req`` before
+``reg_rst_n`` rises and raises no request until it has risen. Command, issue,
+completion and fill traffic continue unaffected. The full tables are in the
+Shikoku-IDU specification, section 9, and the Shikoku-IDU interface,
+section 6.
 
 5 Port budgets
 ==============

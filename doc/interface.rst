@@ -154,11 +154,13 @@ drives the inputs from ``reg_clk`` registers.
 #. The controller raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a
    write, ``reg_wdata``. These must stay stable until ``reg_ack`` is seen
    high.
-#. The unit passes ``reg_req`` through two ``core_clk`` flops, performs the
-   access once, loads the read data (0 for a write) into its holding register
-   and raises its acknowledge level. The level passes through two ``reg_clk``
-   flops, and when it arrives ``reg_ack`` rises and ``reg_rdata`` is loaded
-   on the same ``reg_clk`` edge.
+#. The unit registers ``reg_req`` on ``reg_clk``, passes it through two
+   ``core_clk`` flops and performs the access in the ``core_clk`` cycle in
+   which the second flop first holds it. It loads the read data (0 for a
+   write) into its holding register and raises its acknowledge level. The
+   level passes through two ``reg_clk`` flops, and when it arrives
+   ``reg_ack`` rises and ``reg_rdata`` is loaded on the same ``reg_clk``
+   edge.
 #. The controller reads ``reg_rdata`` and drops ``reg_req``. It may change
    the other inputs from then on.
 #. The unit sees ``reg_req`` low through the same synchronizer, drops its
@@ -212,24 +214,37 @@ and the counters are reset by ``core_rst_n``. ``SEQ_ROW``, ``SEQ_DATA_LO`` and
 ``SEQ_DATA_HI`` are reset by ``reg_rst_n``. The sequence table itself is not
 reset and is loaded at boot.
 
+A read returns the register values of the ``core_clk`` cycle in which it is
+performed. An acceptance, an operation taken by rename, a retirement or a held
+DEC cycle in cycle t is included in ``PAIR_COUNT``, ``RENAME_COUNT``,
+``RETIRE_COUNT`` or ``HOLD_COUNT`` from cycle t+2 on. ``RENAME_COUNT`` counts
+an operation in the DEC cycle in which rename takes it. Once the unit has
+drained, a read performed 6 or more cycles after the last retirement returns
+``STATUS.idle`` 1 and a free region count of 192, because freed regions enter
+the free vector one cycle after the retirement, the count takes three more
+cycles and ``STATUS`` is registered ahead of the read.
+
 Release 1.1 adds the four stall counters. They are cleared by ``core_rst_n``
 like the other counters, and a register reset alone leaves them counting. A
 write to them is acknowledged and changes nothing. The counting condition,
 its fixed lag of three cycles and the out-of-credit cycles as the ports show
 them are given in the Shikoku-IDU specification, section 6.3.
 
-Writing 0 to ``CTRL.run`` lowers ``cmd_ready`` from the cycle after the write
-is performed. Pairs already accepted are still processed, so the unit drains
-and ``STATUS.idle`` rises.
+Writing 0 to ``CTRL.run`` lowers ``cmd_ready`` from the second cycle after
+the write is performed. Pairs already accepted are still processed, so the
+unit drains and ``STATUS.idle`` rises.
 
 6 Resets at the ports
 =====================
 
 A reset pin sampled low at rising edge k of its clock puts its domain into
-reset at edge k+3 (two synchronizer flops and one distribution stage). The
-ports show the values below from that edge, that is within 4 cycles of the
-reset's own clock after the pin falls, and until the domain leaves reset,
-which takes the same delay after the pin rises.
+reset at edge k+3 (two synchronizer flops and one distribution stage), and the
+domain leaves reset with the same delay after the pin rises. ``reg_rst_n``
+must be held low for at least 5 ``reg_clk`` cycles. Each side of the register
+port synchronizes the pin on its own clock, and a shorter pulse can reset the
+two sides at times that do not overlap, so that one access is performed twice.
+The ports show the values below from edge k+3, that is within 4 cycles of the
+reset's own clock after the pin falls, until the domain leaves reset.
 
 =====================  =========================================  =========================================
 Port                   ``core_rst_n`` alone                       ``reg_rst_n`` alone
@@ -245,11 +260,16 @@ Port                   ``core_rst_n`` alone                       ``reg_rst_n`` 
 
 A pair or completion taken in the cycles between the pin falling and the
 reset taking effect is dropped with the rest of the core's state. After a core
-reset, ``CTRL.run`` is 1, so ``cmd_ready`` rises without a register write and
-a pair can be transferred in the first cycle in which it is high. A register
-request raised at any time after ``reg_rst_n`` rises, even in the first
-``reg_clk`` cycle, is served once the domain has left reset, because the
-controller holds the request level until it is acknowledged.
+reset, ``CTRL.run`` is 1, so ``cmd_ready`` rises at the edge at which the core
+leaves reset, without a register write, and a pair can be transferred in the
+first cycle in which it is high.
+
+``reg_rst_n`` also resets the controller's side of the handshake. The
+controller drops ``reg_req`` before ``reg_rst_n`` rises and raises no request
+until it has risen. A register request raised at any time after ``reg_rst_n``
+rises, even in the first ``reg_clk`` cycle, is served once the domain has left
+reset, because the controller holds the request level until it is
+acknowledged.
 
 ``iss_E_op``, ``reg_rdata`` and ``fill_out_data`` have no defined reset value
 and are meaningful only with their valid or acknowledge signal.

@@ -73,9 +73,10 @@ The front end writes one pair and reads one pair per cycle, each decoder
 produces one operation per cycle, and each queue accepts two operations per
 cycle, one per payload bank. A dependency-free stream of 500 pairs accepted
 back to back occupies cycles 0 to 499, and its last operations reach their
-ports in cycle 507. The requirement of 520 cycles (500 cycles plus a pipeline
-depth of at most 20) leaves 13 cycles for stalls. The figure holds when each
-engine returns its completions within the latency bound of section 6.2.
+ports in cycle 507. The stream is made of simple instructions. The requirement
+of 520 cycles (500 cycles plus a pipeline depth of at most 20) leaves 13
+cycles for stalls. The figure holds when each engine returns its completions
+within the latency bound of section 6.2.
 
 3 Formats
 =========
@@ -154,6 +155,37 @@ bank r mod 2). The older row goes to lane 0, and the last cycle may carry one
 row. Program order is kept across a pair. An older simple instruction goes
 alone in lane 0 while the younger compound instruction's first rows are read,
 and a younger simple instruction follows the compound instruction's last row.
+
+A pair holds DEC for the cycle in which it is taken, one cycle for each table
+read of its compound instructions, one more cycle while the last rows leave
+the table outputs, and a further cycle for a simple instruction behind a
+compound one. A compound instruction of N rows, N of 1 or more, needs
+ceil(N/2) reads. The cycles per pair are listed below for compound
+instructions of N and M rows.
+
+===================================  ========================
+Slot 0, slot 1                       Cycles in DEC
+===================================  ========================
+Simple or empty, simple or empty     1
+Compound, empty                      2 + ceil(N/2)
+Simple or empty, compound            2 + ceil(N/2)
+Compound, simple                     3 + ceil(N/2)
+Compound, compound                   2 + ceil(N/2) + ceil(M/2)
+===================================  ========================
+
+On an idle unit the first row of a pair's first compound instruction reaches
+its issue port 10 cycles after acceptance, and the other rows follow two a
+cycle. Dependency-free rows spread over the four engines therefore take the
+cycles below from the first acceptance to the last issue.
+
+=========================================================  ======
+Stream of 1,000 operations                                 Cycles
+=========================================================  ======
+One pair of two 500-row compound instructions              509
+250 pairs of two 2-row compound instructions               1,007
+500 pairs of one 2-row compound instruction and an empty   1,507
+500 pairs of two 1-row compound instructions               2,007
+=========================================================  ======
 
 Rename accepts the two operations in DEC when it can take them. Otherwise it
 raises ``ren_hold`` and the front end presents the same operations again in
